@@ -1,0 +1,19 @@
+// Simulation model of the kit's clock gate with scan enable
+module sky130_fd_sc_hd__sdlclkp_4 (
+    input  logic CLK,
+    input  logic GATE,
+    input  logic SCE,
+    output logic GCLK
+);
+
+    logic enable_latch;
+
+    always_latch begin
+        if (!CLK) begin
+            enable_latch = GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
