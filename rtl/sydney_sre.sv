@@ -339,6 +339,7 @@ module sydney_sre #(
 
     sre_ahb u_ahb (
         .HCLK               (HCLK),
+        .scan_en            (scan_en),
         .HRESETn            (HRESETn),
         .ahb_hsel           (ahb_hsel),
         .ahb_haddr          (ahb_haddr),
