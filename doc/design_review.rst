@@ -1,0 +1,176 @@
+========================
+Sydney-SRE design review
+========================
+
+The plan was reviewed against the requirements alone, by working concrete cases
+through it and recomputing its budgets. Items R1 to R13 come from that review,
+and items S1 to S4 from a second review of the paths between the units. Each
+item changed the design as stated, and each names the testbench run, RTL
+assertion or layout check that covers it. Their results are recorded with the
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Three residual-store macros turned to face east, with 60 um channels,
+       are 2,169 um tall in a 2,140 um core and leave no room for the south
+       logic. Turned macros also put their met4 ring parallel to the met5
+       straps, and the die centre, where the clock root was planned, fell
+       inside the column.
+     - high
+     - All macros keep the R0 family. The store is two facing macros and a
+       third below a mid-height channel, the root buffer sits in that channel,
+       and the clock pin is at the foot of the channel west of the column.
+     - floorplan check in CI (orientations, channels, pin sides), trunk report
+   * - R2
+     - A frame with no textured strip gives JtJ = 0 and Jte = 0, the solve
+       gives NaN and the angles stay NaN until reset. Texture only near the
+       horizon leaves the yaw column near zero and gives a step of 1.5 degrees.
+     - high
+     - Damping on diag(JtJ) + epsilon I, a minimum residual count, pivot and
+       finiteness tests, clamps on each step and on the total angles, and the
+       old angles kept with a status bit on failure.
+     - run ``guards`` (a textureless and a horizon-only frame)
+   * - R3
+     - A configuration write raises the request, ``HRESETn`` clears the
+       payload 20 ns later, and the core still captures it at 24.2 ns and
+       applies reset values. A one-cycle ``HRESETn`` could also leave a stale
+       acknowledge for the next copy.
+     - high
+     - The payload is held while the request is high, a copy is committed only
+       when the handshake completes with both domains out of reset, a copy in
+       flight is dropped on ``HRESETn``, and each reset has a minimum length
+       that covers the round trip.
+     - run ``hreset`` (``HRESETn`` in each cycle of a copy, at the minimum
+       length)
+   * - R4
+     - After ``rst_core_n`` alone the core ran on reset values while the
+       registers showed the programmed ones, and a reset ending at input row
+       200 counted that row as row 0.
+     - medium
+     - The core asks for a load from its reset until one is committed, the
+       ``HCLK`` side then resends the last committed configuration as a load,
+       and the core accepts pixels only from the next ``isp_fsync`` once it is
+       ready.
+     - run ``core_reset`` (mid-frame and mid-copy, with an access right after)
+   * - R5
+     - Rows 0, 1, 478 and 479 were compared with rows outside the image
+       (unwritten SRAM after reset), the solver waited for a pass of row 479
+       that needs rows 480 and 481, and the tail relied on line syncs in
+       vertical blanking.
+     - medium
+     - Rows outside the image are not searched, residuals come from rows 2
+       to H-3, the solver starts when the rows are done, a line timer paces
+       the tail, a late solver defers its result by one frame, and the minimum
+       vertical blanking is stated.
+     - run ``blanking``, and the check of the control outputs for unknown
+       values after reset in each run of the four-state simulator
+   * - R6
+     - A common roll of 0.48 degree moves the source row 3.1 rows at the
+       image edge, beyond the three rows below the output row that the plan
+       allowed for, although only the relative rotation was thought to use
+       the reach. Reach clamps were also counted together with the edge clamps
+       of every frame.
+     - medium
+     - The envelope of rectifying rotations is derived from the reach, the
+       factory extrinsics of both cameras are clamped to it and flagged,
+       solver results are clamped to it, and the two kinds of clamp are
+       counted apart. The mean pitch of the pair is not bounded by the
+       envelope, and a large one shows as reach clamps (see the
+       specification, section Envelope of rectifying rotations).
+     - runs ``envelope`` and ``rotated``
+   * - R7
+     - ``addr1`` lies on three faces of the macro, not two, and with 60 um
+       channels on each face only 114 um remained between the quads for the
+       ISP registers, both write packers and the row-coefficient unit.
+     - medium
+     - The pin map is corrected, the cross is 100 um and the edge channels
+       40 um, which leaves about 188 um. The row-coefficient unit moves to the
+       south logic and the window writes are pipelined.
+     - floorplan check in CI, placed timing of the bank-address path
+   * - R8
+     - Left and right word w complete in the same cycle and both went to the
+       write port of macro w mod 3, and at 48 lanes a pass offset of 12 words
+       put all read streams on one macro.
+     - medium
+     - A fixed 12-cycle access schedule with prefetch buffers and a one-cycle
+       skew between the write streams.
+     - RTL assertions in the residual store and its sequencer (all runs)
+   * - R9
+     - A straight line per row missed the horizontal coordinate by 0.34 pixel
+       at 0.1 degree of yaw and 1.7 pixels at 0.5 degree.
+     - medium
+     - Each row gets a start, a step and a step increment, which leaves well
+       under 0.01 pixel over the envelope.
+     - run ``rotated`` (bit-exact against the model at the envelope edge)
+   * - R10
+     - Writing during the burst and reading only afterwards needs 752 + 4 x 752
+       = 3,760 cycles for four passes, against 3,302 in a line.
+     - medium
+     - Pass 0 trails the writes of the burst by a fixed lag, and four passes
+       fit in a line of the sensor.
+     - runs ``workload`` (strips measured) and ``min_line``
+   * - R11
+     - At 54 lanes two passes search disparities 0 to 107, and the lanes for
+       96 to 107 do no work, which is logic added to reach a size.
+     - medium
+     - The lane count takes only divisors of 96, and the planned size is
+       corrected if the cell count is off.
+     - first synthesis record in the runs
+   * - R12
+     - The SRAM's address and mask pins carry a 0.04 ns slew limit, which only
+       a strong driver close to the pin meets at the slow corner.
+     - medium
+     - A strong driver within a few micrometres of each such pin, and any pin
+       that still misses is listed with its figure as a macro-pin exception.
+     - sign-off electrical check and the listed figures
+   * - R13
+     - The last buffer and a ``sdlclkp_4`` take about 1.17 ns at the slow
+       corner against a 1.0 ns leaf budget, and a gate driving the 1,920
+       delay-line flops would need buffers after it.
+     - low
+     - The insertion budget is 0.5, 2.4 and 0.7 ns, gates are cloned to about
+       20 flops each and form the last level, and no buffer follows a gate.
+     - insertion-delay, clock-slew and trunk reports on the final layout
+   * - S1
+     - Factory extrinsics written after reset had no path into the angles or
+       the first homographies, so the block rectified with zero angles until
+       the solver had moved them.
+     - high
+     - A commit with LOAD sets the angles from the factory extrinsics and
+       builds both homographies, and each core reset is followed by a load
+       of the last committed set.
+     - runs ``ahb`` (load) and ``envelope``
+   * - S2
+     - Lanes whose disparity reaches left of the image edge compared left
+       pixels with stale pixels left in the delay lines, so strips near the
+       left edge gave wrong residuals.
+     - medium
+     - A lane whose first column is left of the image has its cost held at
+       the maximum for that strip.
+     - RESIDUAL_COUNT against the model in each checked frame of the runs
+       ``workload``, ``identity``, ``rotated`` and ``calibrate``, on scenes
+       textured up to column 0
+   * - S3
+     - An AHB transfer in the first cycles after ``HRESETn`` was accepted by
+       the bus and lost, because a release synchronizer still held the slave
+       in reset.
+     - medium
+     - ``HRESETn`` is released synchronously by the bus and used directly,
+       with its recovery and removal timed.
+     - run ``hreset`` (an access in the first cycle after the reset)
+   * - S4
+     - A frame start between two register writes applied a half-written
+       configuration, for example a new focal length with the old principal
+       point.
+     - medium
+     - Nothing reaches the core until CTRL.COMMIT, and the whole staged set
+       then crosses and applies as one at a frame start.
+     - run ``ahb`` (commit atomicity)
