@@ -309,7 +309,10 @@ module sre_normeq (
     // residual count, saturating
     logic count_enable;
 
-    assign count_enable = frame_start || (begin_schedule && (res_count != 16'hffff));
+    logic [15:0] live_count;
+    logic        ready_pending;
+
+    assign count_enable = frame_start || (begin_schedule && (live_count != 16'hffff));
 
     sre_gated_reset_register #(
         .WIDTH (16)
@@ -318,12 +321,21 @@ module sre_normeq (
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (count_enable),
-        .d       (frame_start ? 16'd0 : res_count + 16'd1),
-        .q       (res_count)
+        .d       (frame_start ? 16'd0 : live_count + 16'd1),
+        .q       (live_count)
     );
 
+    // The frame's count is held from rows_done on, because a deferred report
+    // reads it after the next frame start has cleared the live count.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            res_count <= '0;
+        end else if (rows_done || ready_pending) begin
+            res_count <= live_count;
+        end
+    end
+
     // control
-    logic ready_pending;
     logic in_flight;
 
     assign in_flight = (queued != 3'd0) || active || operand_valid || stage1_valid || product_valid || low_valid || term_valid;

@@ -618,7 +618,7 @@ module sre_solver
     logic [7:0] status;
 
     assign solve_report = job_end && job_solve;
-    assign tail_report = got_tail && (got_acc || !calib_enable) && !handled && !solve_report && !low_count_report;
+    assign tail_report = got_tail && got_acc && !handled && !solve_report && !low_count_report;
     assign report = solve_report || low_count_report || tail_report;
 
     always_comb begin
