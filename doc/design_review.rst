@@ -116,7 +116,8 @@ runs.
      - medium
      - Pass 0 trails the writes of the burst by a fixed lag, and four passes
        fit in a line of the sensor.
-     - runs ``workload`` (strips measured) and ``min_line``
+     - runs ``workload`` (strips measured) and ``identity`` (at the shortest line
+       period)
    * - R11
      - At 54 lanes two passes search disparities 0 to 107, and the lanes for
        96 to 107 do no work, which is logic added to reach a size.
@@ -156,7 +157,7 @@ runs.
      - A lane whose first column is left of the image has its cost held at
        the maximum for that strip.
      - RESIDUAL_COUNT against the model in each checked frame of the runs
-       ``workload``, ``identity``, ``rotated`` and ``calibrate``, on scenes
+       ``workload``, ``identity`` and ``rotated``, on scenes
        textured up to column 0
    * - S3
      - An AHB transfer in the first cycles after ``HRESETn`` was accepted by
