@@ -1,0 +1,120 @@
+# Layout: the router (laypnr) runs the stage scripts in flow/, KLayout merges the GDS
+# and OpenROAD draws the picture. Included by the top Makefile.
+
+BUILD ?= build
+LAYOUT_DIR ?= $(BUILD)/layout
+LAYOUT_NETLIST ?= $(BUILD)/synth/sydney_sre.v
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_THREADS ?= 4
+LAYOUT_VIEWS ?= $(BUILD)/views
+PNR ?= laypnr
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
+
+SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
+SKY130HD := $(FLOW_HOME)/platforms/sky130hd
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+layout_env = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=tools/pnr_hooks \
+	NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+	SRAM_LEF=$(LAYOUT_VIEWS)/runtime/$(SRAM_NAME).lef \
+	SRAM_LIB=$(LAYOUT_VIEWS)/runtime/$(SRAM_NAME)_TT_1p8V_25C.lib \
+	SLOW_LIB=$(LAYOUT_VIEWS)/grade/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	FAST_LIB=$(LAYOUT_VIEWS)/grade/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# Each stage reads the last one's database and writes its own, with a log beside it
+define layout_stage
+$(LAYOUT_DIR)/$(2).odb: $(3) flow/$(1).tcl flow/settings.tcl flow/corners.tcl $(wildcard tools/pnr_hooks/*.tcl) $(4)
+	@mkdir -p $(LAYOUT_DIR)
+	$(layout_env) $(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || \
+		{ tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	@grep -E "^(worst slack|tns|Design area)" $(LAYOUT_DIR)/$(1).log || true
+endef
+
+$(eval $(call layout_stage,floorplan,floorplan,$(LAYOUT_NETLIST) $(LAYOUT_SDC),flow/scan.tcl flow/pdn.tcl))
+$(eval $(call layout_stage,place,placed,$(LAYOUT_DIR)/floorplan.odb,flow/scan.tcl))
+$(eval $(call layout_stage,cts,cts,$(LAYOUT_DIR)/placed.odb,))
+$(eval $(call layout_stage,route,routed,$(LAYOUT_DIR)/cts.odb,))
+$(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/routed.odb,))
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb scripts/merge_gds.py
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd layout_def=$(LAYOUT_DIR)/final.def -rd out=$@ \
+		-rd lyt=$(SKY130HD)/sky130hd.lyt \
+		-rd lefs="$(SKY130HD)/lef/sky130_fd_sc_hd.tlef $(SKY130HD)/lef/sky130_fd_sc_hd_merged.lef $(LAYOUT_VIEWS)/runtime/$(SRAM_NAME).lef" \
+		-rd gds="$(SKY130HD)/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM_NAME).gds" \
+		> $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+
+# Pictures of the last stage built, and of the floorplan
+PICTURE_DEF = $(lastword $(wildcard $(addprefix $(LAYOUT_DIR)/,floorplan.def placed.def cts.def routed.def final.def)))
+
+.PHONY: floorplan place cts route final layout picture layout-reports layout-check
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+place: $(LAYOUT_DIR)/placed.odb
+cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/routed.odb
+final: $(LAYOUT_DIR)/final.odb
+layout: $(LAYOUT_DIR)/final.gds
+
+picture:
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_DEF) PICTURE=$(LAYOUT_DIR)/layout.png \
+		SRAM_LEF=$(LAYOUT_VIEWS)/runtime/$(SRAM_NAME).lef \
+		$(OPENROAD) -no_init -exit scripts/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	@echo "picture of $(PICTURE_DEF): $(LAYOUT_DIR)/layout.png"
+
+# Checks of the placed design against the floorplan and scan targets
+LAYOUT_LEFS = --lef $(SKY130HD)/lef/sky130_fd_sc_hd_merged.lef --lef $(LAYOUT_VIEWS)/runtime/$(SRAM_NAME).lef
+SYNTH_AREA = $(shell awk '$$1 == "area" {print $$2}' $(BUILD)/synth/results.txt 2>/dev/null)
+
+check-floorplan: $(LAYOUT_DIR)/placed.odb
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/placed.def $(LAYOUT_LEFS) \
+		$(if $(SYNTH_AREA),--netlist-area $(SYNTH_AREA))
+
+# Reports of the finished layout: clock tree per corner and mode, trunks, outline
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+# Per corner: Liberty, extraction rules, slew limit on the tree, on register clock pins
+clock_corner_slow = sky130_fd_sc_hd__ss_100C_1v60.lib max 0.40 -
+clock_corner_typical = sky130_fd_sc_hd__tt_025C_1v80.lib nom - 0.15
+clock_corner_fast = sky130_fd_sc_hd__ff_n40C_1v95.lib min - -
+CLOCK_REPORTS = $(foreach corner,slow typical fast,$(foreach mode,func shift,$(LAYOUT_DIR)/reports/clock_$(corner)_$(mode).rpt))
+
+$(LAYOUT_DIR)/reports/clock_%.rpt: $(LAYOUT_DIR)/final.odb scripts/report_clock_tree.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports
+	$(eval corner := $(word 1,$(subst _, ,$*)))
+	$(eval mode := $(word 2,$(subst _, ,$*)))
+	LAYOUT_DB=$< SDC_FILE=constraints/$(mode).sdc REPORT=$@ CORNER_NAME=$(corner) MODE_NAME=$(mode) \
+		CORNER_LIBS="$(LAYOUT_VIEWS)/grade/$(word 1,$(clock_corner_$(corner))) $(LAYOUT_VIEWS)/runtime/$(SRAM_NAME)_TT_1p8V_25C.lib" \
+		RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(word 2,$(clock_corner_$(corner))).calibre \
+		SLEW_LIMIT=$(filter-out -,$(word 3,$(clock_corner_$(corner)))) \
+		SINK_SLEW_LIMIT=$(filter-out -,$(word 4,$(clock_corner_$(corner)))) \
+		INSERTION_LIMIT=$(if $(filter slow,$(corner)),4.0) \
+		$(PNR) -exit scripts/report_clock_tree.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@grep -v "^    " $@
+
+# Timing from the parasitics that the clock report of the same corner extracted
+TIMING_REPORTS = $(subst /clock_,/timing_,$(CLOCK_REPORTS))
+
+$(LAYOUT_DIR)/reports/timing_%.rpt: $(LAYOUT_DIR)/reports/clock_%.rpt scripts/report_timing.tcl
+	$(eval corner := $(word 1,$(subst _, ,$*)))
+	$(eval mode := $(word 2,$(subst _, ,$*)))
+	LAYOUT_DB=$(LAYOUT_DIR)/final.odb SDC_FILE=constraints/$(mode).sdc SPEF=$(LAYOUT_DIR)/reports/clock_$*.spef \
+		REPORT=$@ CORNER_NAME=$(corner) MODE_NAME=$(mode) \
+		CORNER_LIBS="$(LAYOUT_VIEWS)/grade/$(word 1,$(clock_corner_$(corner))) $(LAYOUT_VIEWS)/runtime/$(SRAM_NAME)_TT_1p8V_25C.lib" \
+		$(PNR) -exit scripts/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@head -4 $@
+
+layout-reports: $(CLOCK_REPORTS) $(TIMING_REPORTS) $(LAYOUT_DIR)/final.odb
+	python3 scripts/report_trunks.py $(LAYOUT_DIR)/final.def --tech-lef $(SKY130HD)/lef/sky130_fd_sc_hd.tlef \
+		--out $(LAYOUT_DIR)/reports/trunks.rpt
+	python3 scripts/report_layout.py $(LAYOUT_DIR)/final.def $(LAYOUT_LEFS) | tee $(LAYOUT_DIR)/reports/layout.rpt
+	@! grep -l "^failures [1-9]" $(CLOCK_REPORTS)
+
+SIGNOFF_CHECKS += layout-reports
+
+# The check must fail on a bad layout: one macro turned out of the R0 family and the
+# ISP pins moved to the north edge
+check-floorplan-bad: $(LAYOUT_DIR)/placed.odb
+	sed -e '0,/\(u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + F[A-Z]* ( [0-9]* [0-9]* )\) N ;/s//\1 E ;/' \
+		-e '/^    - isp_/,/PLACED/s/+ PLACED ( [0-9]* [0-9]* )/+ PLACED ( 1000000 2178000 )/' \
+		$(LAYOUT_DIR)/placed.def > $(LAYOUT_DIR)/placed_bad.def
+	! python3 scripts/check_floorplan.py $(LAYOUT_DIR)/placed_bad.def $(LAYOUT_LEFS) > $(LAYOUT_DIR)/check_floorplan_bad.log
+	grep FAIL $(LAYOUT_DIR)/check_floorplan_bad.log
