@@ -1,0 +1,106 @@
+# Layout settings by stage
+
+set design sydney_sre
+set layout_dir $::env(LAYOUT_DIR)
+set threads $::env(LAYOUT_THREADS)
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+
+# Views
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_lef $::env(SRAM_LEF)
+set sram_lib $::env(SRAM_LIB)
+set slow_lib $::env(SLOW_LIB)
+set fast_lib $::env(FAST_LIB)
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# Floorplan
+# The die is 1.6:1 and its core holds cells and macros at 56% after synthesis: the
+# first full netlist has 4.188 mm2 of cells and macros, so the core is 7.475 mm2.
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set core_rows 793
+set core_sites 7534
+set core_margin_x 10.12
+set core_margin_y 10.88
+set edge_channel 40.0
+set cross_channel 100.0
+set store_gap 60.0
+set store_read_channel 120.0
+set store_mid_channel 120.0
+set macro_halo_x 4.6
+set macro_halo_y 2.72
+set blockage_channel_limit 60.0
+
+# Cells
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set tie_cell sky130_fd_sc_hd__conb_1
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set decap_cells {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+    sky130_fd_sc_hd__lpflow_*
+}
+
+# Placement
+set place_density 0.55
+
+# Pins
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# Routing
+set min_routing_layer met1
+set max_routing_layer met5
+set global_route_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.15 met5 0.1}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# Clock tree
+set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_tree_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size 16
+set clock_cluster_diameter 80
+set clock_max_slew 0.40
+set clock_gate_spread 80.0
+set clock_gate_registers 8
+set trunk_bottom_layer met4
+set clock_max_skew 0.15
+set clock_trunk_segment 900.0
+set clock_root_inset 60.0
+set clock_pin_buffer_at 0.4
+set clock_tiles_x 8
+set clock_tiles_y 4
+set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
+set clock_leaf_count 16
+set clock_leaf_span 100.0
+set clock_middle_count 16
+set clock_middle_span 300.0
+set clock_join_count 3
+
+# Scan
+# Chains snake through bands of eight rows; the enable gets a buffer per 100 um tile
+# and a regional buffer per 600 um.
+set scan_band_height 21.76
+set scan_enable_tile 100.0
+set scan_enable_region 600.0
+set scan_enable_leaf_cell sky130_fd_sc_hd__buf_8
+set scan_enable_region_cell sky130_fd_sc_hd__buf_16
+
+# Timing repair
+set setup_margin 0.0
+set hold_margin 0.05
+
+# Hooks of the router in use, sourced at named points of the stages when LAYOUT_HOOKS
+# names their folder
+proc layout_hook {point} {
+    if {![info exists ::env(LAYOUT_HOOKS)]} {
+        return
+    }
+    set file [file join $::env(LAYOUT_HOOKS) $point.tcl]
+    if {[file exists $file]} {
+        uplevel #0 [list source $file]
+    }
+}

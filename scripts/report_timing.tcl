@@ -1,0 +1,23 @@
+# Timing of the finished layout at one corner and mode, from extracted parasitics.
+# Environment: LAYOUT_DB, CORNER_LIBS, SDC_FILE, SPEF (written by the clock report of the
+# same corner), REPORT, CORNER_NAME, MODE_NAME.
+
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
+foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(LAYOUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+read_spef $::env(SPEF)
+
+set out [open $::env(REPORT) w]
+puts $out "timing at $::env(CORNER_NAME), mode $::env(MODE_NAME), extracted"
+puts $out [format "setup worst %.3f ns, total %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+puts $out [format "hold worst %.3f ns, total %.3f ns" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+puts $out [format "slew violations %d, capacitance violations %d, fanout violations %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+close $out
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance} >> $::env(REPORT)
+report_checks -path_delay min -group_path_count 3 >> $::env(REPORT)
+report_check_types -max_slew -max_capacitance -violators -max_count 20 >> $::env(REPORT)
