@@ -1,0 +1,83 @@
+# sydney_sre build and checks
+# The tool-specific rules are in tools/*.mk; tools/README.rst says which tool runs each step.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+BUILD := build
+TOP := sydney_sre
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+THREADS ?= 4
+
+design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL := $(call design_list,d["files"])
+BENCH_TOP := $(call design_list,[d["bench"]["top"]])
+BENCH_FILES := $(call design_list,d["bench"]["files"])
+BENCH_RUNS := $(call design_list,[p.replace(" ", ",") for p in d["bench"]["plusargs"]])
+CORE_PERIOD := $(call design_list,[str(d["clocks"][0]["period_ns"])])
+
+VIEWS := $(BUILD)/views
+GRADE_VIEWS := $(VIEWS)/grade/sky130_fd_sc_hd__ss_100C_1v60.lib
+SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+
+# Checks that the layout adds to make signoff (tools/pnr.mk may append targets)
+SIGNOFF_CHECKS ?=
+
+.PHONY: all views synth bench sim equiv early signoff ci check-tools
+all: synth
+
+include $(sort $(wildcard tools/*.mk))
+
+# Grade views
+views: $(GRADE_VIEWS)
+
+$(GRADE_VIEWS): scripts/grade_views.tcl
+	tclsh scripts/grade_views.tcl $(VIEWS) views/grade_diff.txt
+
+# Testbench in Verilator, as sign-off runs it
+BENCH_DIR := $(BUILD)/bench
+BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+$(BENCH_BIN): $(RTL) $(BENCH_FILES) design.json
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) \
+	    --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj $(RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	    || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH_BIN)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/$${run//[+=,]/_}.log; \
+	    $(BENCH_BIN) $${run//,/ } +period_ns=$(CORE_PERIOD) > $$log 2>&1; \
+	    if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then echo "PASS $$run"; \
+	    else echo "FAIL $$run ($$log)"; failed=1; fi; \
+	done; exit $$failed
+
+# Whole sign-off from a clean checkout: layout, the command, then the layout's own checks
+signoff: views synth layout
+	signoff run $(SIGNOFF_CONFIG)
+	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS))
+
+# Constraints and taps before routing, on the placed design once there is one
+EARLY_INPUT = $(firstword $(wildcard $(BUILD)/layout/placed.def) $(BUILD)/synth/$(TOP).v)
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+# CI: every step runs, and the last line counts them
+FLOORPLAN_CHECK = $(firstword $(wildcard scripts/check_floorplan.*))
+CI_STEP := scripts/ci_step.sh
+
+ci:
+	@$(CI_STEP) --start $(if $(CI_KEEP),--keep)
+	@$(CI_STEP) views $(MAKE) views
+	@$(CI_STEP) views_report git diff --exit-code views/grade_diff.txt
+	@$(CI_STEP) signoff_function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	@$(CI_STEP) synth $(MAKE) synth
+	@$(if $(wildcard tools/pnr.mk),$(CI_STEP) layout $(MAKE) $(CI_LAYOUT_TARGET),true)
+	@$(if $(FLOORPLAN_CHECK),$(CI_STEP) floorplan_check $(MAKE) check-floorplan,true)
+	@$(CI_STEP) signoff_early $(MAKE) early
+	@$(CI_STEP) equiv $(MAKE) equiv
+	@$(CI_STEP) --summary
+
+CI_LAYOUT_TARGET ?= route
