@@ -17,12 +17,15 @@ module sre_focal_reciprocal (
 
     // one quotient bit per cycle, dividend bits from the top
     logic [29:0] dividend;
+    logic [31:0] dividend_word;
     logic [17:0] shifted;
     logic [17:0] difference;
     logic        fits;
 
     assign dividend = {1'b1, 29'd0} + {14'd0, divisor};
-    assign shifted = {remainder, dividend[5'd29 - count]};
+    // Widened so that every value of the index selects a bit; only 0 to 29 are used.
+    assign dividend_word = {2'b00, dividend};
+    assign shifted = {remainder, dividend_word[5'd29 - count]};
     assign difference = shifted - {1'b0, divisor, 1'b0};
     assign fits = (shifted >= {1'b0, divisor, 1'b0});
 

@@ -1,8 +1,8 @@
 // Normal equations of the right-camera angles. Each residual gets its Jacobian
 // row in Q.4 fixed point (roll -x', pitch f + y'^2/f, yaw -x'y'/f) and adds the
 // six JtJ and three Jte products to 64-bit sums, all through one two-stage
-// multiplier over a 17-step schedule. The sums clear at frame_start, and
-// acc_ready follows rows_done once the last residual has been added.
+// multiplier over a 17-step schedule. The sums clear when the next frame brings its
+// first residual, and acc_ready follows rows_done once the last one has been added.
 module sre_normeq (
     input  logic         clk,
     input  logic         rst_n,
@@ -268,12 +268,29 @@ module sre_normeq (
 
     assign high_sum = sum_word[low_tag < 4'd9 ? low_tag : 4'd0][63:32] + high_addend + {31'd0, low_carry};
 
+    // The solver may still be converting the last frame's sums after frame_start, so they clear
+    // only when the new frame's first residual starts, or at rows_done if it has none.
+    logic sums_stale;
+    logic clear_sums;
+
+    assign clear_sums = sums_stale && (begin_schedule || rows_done);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sums_stale <= 1'b0;
+        end else if (frame_start) begin
+            sums_stale <= 1'b1;
+        end else if (clear_sums) begin
+            sums_stale <= 1'b0;
+        end
+    end
+
     for (genvar i = 0; i < 9; i++) begin : gen_sum
         logic low_enable;
         logic high_enable;
 
-        assign low_enable = frame_start || (accumulate && (product_tag == 4'(i)));
-        assign high_enable = frame_start || (low_valid && (low_tag == 4'(i)));
+        assign low_enable = clear_sums || (accumulate && (product_tag == 4'(i)));
+        assign high_enable = clear_sums || (low_valid && (low_tag == 4'(i)));
 
         sre_gated_reset_register #(
             .WIDTH (32)
@@ -282,7 +299,7 @@ module sre_normeq (
             .rst_n   (rst_n),
             .scan_en (scan_en),
             .enable  (low_enable),
-            .d       (frame_start ? 32'd0 : low_sum[31:0]),
+            .d       (clear_sums ? 32'd0 : low_sum[31:0]),
             .q       (sum_word[i][31:0])
         );
 
@@ -293,7 +310,7 @@ module sre_normeq (
             .rst_n   (rst_n),
             .scan_en (scan_en),
             .enable  (high_enable),
-            .d       (frame_start ? 32'd0 : high_sum),
+            .d       (clear_sums ? 32'd0 : high_sum),
             .q       (sum_word[i][63:32])
         );
     end

@@ -21,9 +21,13 @@ module sre_window (
     logic [7:0]  word_index;
     logic [8:0]  word_row;
 
+    // Each byte lane has its own enable. Yosys writes a part-select on the left with a variable
+    // offset as a select at a negative offset, which Verilator reads as offset zero.
     always_ff @(posedge clk) begin
-        if (wr_valid && wr_col[1:0] != 2'd3) begin
-            pack[8*wr_col[1:0] +: 8] <= wr_pixel;
+        for (int lane = 0; lane < 3; lane++) begin
+            if (wr_valid && wr_col[1:0] == 2'(lane)) begin
+                pack[8*lane +: 8] <= wr_pixel;
+            end
         end
         word_data <= {wr_pixel, pack};
         word_index <= wr_col[9:2];
