@@ -792,4 +792,322 @@ package sre_model_pkg;
 
     endclass
 
+    // The solver's FP32 machine, instruction by instruction. A double result of one add, multiply
+    // or divide of FP32 operands, rounded once more to FP32, is the correctly rounded FP32 result,
+    // so each operation goes through double. Denormals read and round to zero.
+    class sre_fp32_model;
+
+        localparam logic [31:0] ONE = 32'h3f800000;
+        localparam logic [31:0] ROLL_LIMIT = 32'h3b51b717;
+        localparam logic [31:0] YAW_LIMIT = 32'h3bd1b717;
+        localparam logic [31:0] PITCH_LIMIT = 32'h3b30f27c;
+
+        static function bit is_nan(logic [31:0] a);
+            return a[30:23] == 8'hff && a[22:0] != 23'h0;
+        endfunction
+
+        static function bit is_inf(logic [31:0] a);
+            return a[30:23] == 8'hff && a[22:0] == 23'h0;
+        endfunction
+
+        static function bit is_zero(logic [31:0] a);
+            return a[30:23] == 8'h00;
+        endfunction
+
+        static function real value(logic [31:0] a);
+            if (is_zero(a)) begin
+                return 0.0;
+            end
+            return fp32_to_real(a);
+        endfunction
+
+        static function logic [31:0] round(real x);
+            logic [31:0] r;
+
+            r = real_to_fp32(x);
+            if (r[30:23] == 8'h00) begin
+                return {r[31], 31'h0};
+            end
+            return r;
+        endfunction
+
+        static function logic [31:0] add(logic [31:0] a, logic [31:0] b);
+            real sum;
+
+            if (is_nan(a) || is_nan(b) || (is_inf(a) && is_inf(b) && a[31] != b[31])) begin
+                return 32'h7fc00000;
+            end
+            if (is_inf(a)) begin
+                return a;
+            end
+            if (is_inf(b)) begin
+                return b;
+            end
+            if (is_zero(a) && is_zero(b)) begin
+                return {a[31] & b[31], 31'h0};
+            end
+            sum = value(a) + value(b);
+            if (sum == 0.0) begin
+                return 32'h0;
+            end
+            return round(sum);
+        endfunction
+
+        static function logic [31:0] multiply(logic [31:0] a, logic [31:0] b);
+            logic sign;
+
+            sign = a[31] ^ b[31];
+            if (is_nan(a) || is_nan(b) || (is_inf(a) && is_zero(b)) || (is_zero(a) && is_inf(b))) begin
+                return 32'h7fc00000;
+            end
+            if (is_inf(a) || is_inf(b)) begin
+                return {sign, 8'hff, 23'h0};
+            end
+            if (is_zero(a) || is_zero(b)) begin
+                return {sign, 31'h0};
+            end
+            return round(value(a) * value(b));
+        endfunction
+
+        static function logic [31:0] divide(logic [31:0] a, logic [31:0] b);
+            logic sign;
+
+            sign = a[31] ^ b[31];
+            if (is_nan(a) || is_nan(b) || (is_inf(a) && is_inf(b)) || (is_zero(a) && is_zero(b))) begin
+                return 32'h7fc00000;
+            end
+            if (is_inf(a) || is_zero(b)) begin
+                return {sign, 8'hff, 23'h0};
+            end
+            if (is_zero(a) || is_inf(b)) begin
+                return {sign, 31'h0};
+            end
+            return round(value(a) / value(b));
+        endfunction
+
+        // a < b, false with a NaN on either side, and -0 equal to +0
+        static function bit less(logic [31:0] a, logic [31:0] b);
+            if (is_nan(a) || is_nan(b) || (is_zero(a) && is_zero(b))) begin
+                return 1'b0;
+            end
+            if (is_zero(a)) begin
+                return !b[31];
+            end
+            if (is_zero(b)) begin
+                return a[31];
+            end
+            if (a[31] != b[31]) begin
+                return a[31];
+            end
+            if (a[31]) begin
+                return a[30:0] > b[30:0];
+            end
+            return a[30:0] < b[30:0];
+        endfunction
+
+        // MAX and MIN take B when A is NaN, and flag whenever they take B
+        static function logic [31:0] maximum(logic [31:0] a, logic [31:0] b, inout bit flag);
+            if (is_nan(a) || less(a, b)) begin
+                flag = 1'b1;
+                return b;
+            end
+            return a;
+        endfunction
+
+        static function logic [31:0] minimum(logic [31:0] a, logic [31:0] b, inout bit flag);
+            if (is_nan(a) || less(b, a)) begin
+                flag = 1'b1;
+                return b;
+            end
+            return a;
+        endfunction
+
+        // Sums below 2^53 convert to double exactly, so one rounding follows
+        static function logic [31:0] from_sum(longint sum, int scale, bit negate);
+            real x;
+
+            x = real'(negate ? -sum : sum) / (2.0 ** scale);
+            if (x == 0.0) begin
+                return 32'h0;
+            end
+            return round(x);
+        endfunction
+
+        static function bit finite(logic [31:0] a);
+            return a[30:23] != 8'hff;
+        endfunction
+
+        // Damped solve, step clamp and envelope clamp in the order of the solver's program.
+        // Returns the status bits the solver reports (DEFERRED aside) and the new right angles.
+        static function logic [7:0] damped_step(longint jtj[6], longint jte[3], logic [31:0] damping, logic [31:0] epsilon,
+                                                logic [31:0] pivot_min, logic [31:0] max_step, logic [95:0] in_force,
+                                                logic [31:0] left_pitch, output logic [95:0] angles);
+            logic [31:0] a11;
+            logic [31:0] a12;
+            logic [31:0] a13;
+            logic [31:0] a22;
+            logic [31:0] a23;
+            logic [31:0] a33;
+            logic [31:0] b1;
+            logic [31:0] b2;
+            logic [31:0] b3;
+            logic [31:0] inv1;
+            logic [31:0] inv2;
+            logic [31:0] l21;
+            logic [31:0] l31;
+            logic [31:0] l32;
+            logic [31:0] x[3];
+            logic [31:0] t;
+            logic [31:0] term;
+            logic [31:0] roll;
+            logic [31:0] pitch;
+            logic [31:0] yaw;
+            logic [31:0] results[$];
+            logic [7:0] status;
+            bit flag;
+
+            status = 8'h00;
+            angles = in_force;
+
+            // sums, damping
+            a11 = from_sum(jtj[0], 8, 1'b0);
+            a12 = from_sum(jtj[1], 8, 1'b0);
+            a13 = from_sum(jtj[2], 8, 1'b0);
+            a22 = from_sum(jtj[3], 8, 1'b0);
+            a23 = from_sum(jtj[4], 8, 1'b0);
+            a33 = from_sum(jtj[5], 8, 1'b0);
+            b1 = from_sum(jte[0], 12, 1'b1);
+            b2 = from_sum(jte[1], 12, 1'b1);
+            b3 = from_sum(jte[2], 12, 1'b1);
+            t = add(a11, epsilon);
+            results.push_back(t);
+            t = multiply(t, damping);
+            results.push_back(t);
+            a11 = add(a11, t);
+            results.push_back(a11);
+            t = add(a22, epsilon);
+            results.push_back(t);
+            t = multiply(t, damping);
+            results.push_back(t);
+            a22 = add(a22, t);
+            results.push_back(a22);
+            t = add(a33, epsilon);
+            results.push_back(t);
+            t = multiply(t, damping);
+            results.push_back(t);
+            a33 = add(a33, t);
+            results.push_back(a33);
+
+            // roll
+            flag = 1'b0;
+            if (is_nan(a11) || less(a11, pivot_min)) begin
+                flag = 1'b1;
+            end
+            inv1 = divide(ONE, a11);
+            l21 = multiply(a12, inv1);
+            l31 = multiply(a13, inv1);
+            results.push_back(inv1);
+            results.push_back(l21);
+            results.push_back(l31);
+            t = multiply(l21, a12);
+            a22 = add(a22, {~t[31], t[30:0]});
+            results.push_back(t);
+            results.push_back(a22);
+            t = multiply(l21, a13);
+            a23 = add(a23, {~t[31], t[30:0]});
+            results.push_back(t);
+            results.push_back(a23);
+            t = multiply(l31, a13);
+            a33 = add(a33, {~t[31], t[30:0]});
+            results.push_back(t);
+            results.push_back(a33);
+            t = multiply(l21, b1);
+            b2 = add(b2, {~t[31], t[30:0]});
+            results.push_back(t);
+            results.push_back(b2);
+            t = multiply(l31, b1);
+            b3 = add(b3, {~t[31], t[30:0]});
+            results.push_back(t);
+            results.push_back(b3);
+
+            // pitch
+            if (is_nan(a22) || less(a22, pivot_min)) begin
+                flag = 1'b1;
+            end
+            inv2 = divide(ONE, a22);
+            l32 = multiply(a23, inv2);
+            results.push_back(inv2);
+            results.push_back(l32);
+            t = multiply(l32, a23);
+            a33 = add(a33, {~t[31], t[30:0]});
+            results.push_back(t);
+            results.push_back(a33);
+            t = multiply(l32, b2);
+            b3 = add(b3, {~t[31], t[30:0]});
+            results.push_back(t);
+            results.push_back(b3);
+
+            // back substitution
+            if (is_nan(a33) || less(a33, pivot_min)) begin
+                flag = 1'b1;
+            end
+            x[2] = divide(b3, a33);
+            results.push_back(x[2]);
+            t = multiply(a23, x[2]);
+            results.push_back(t);
+            t = add(b2, {~t[31], t[30:0]});
+            results.push_back(t);
+            x[1] = multiply(t, inv2);
+            results.push_back(x[1]);
+            t = multiply(a12, x[1]);
+            results.push_back(t);
+            t = add(b1, {~t[31], t[30:0]});
+            results.push_back(t);
+            term = multiply(a13, x[2]);
+            results.push_back(term);
+            t = add(t, {~term[31], term[30:0]});
+            results.push_back(t);
+            x[0] = multiply(t, inv1);
+            results.push_back(x[0]);
+
+            status[STATUS_LOW_PIVOT] = flag;
+            foreach (results[i]) begin
+                if (!finite(results[i])) begin
+                    status[STATUS_NOT_FINITE] = 1'b1;
+                end
+            end
+            if (status[STATUS_LOW_PIVOT] || status[STATUS_NOT_FINITE]) begin
+                return status;
+            end
+
+            // step clamp
+            flag = 1'b0;
+            for (int i = 0; i < 3; i++) begin
+                x[i] = maximum(x[i], {1'b1, max_step[30:0]}, flag);
+                x[i] = minimum(x[i], {1'b0, max_step[30:0]}, flag);
+            end
+            status[STATUS_STEP_CLAMPED] = flag;
+            status[STATUS_APPLIED] = 1'b1;
+
+            // new right angles
+            flag = 1'b0;
+            roll = add(in_force[31:0], x[0]);
+            roll = maximum(roll, {~ROLL_LIMIT[31], ROLL_LIMIT[30:0]}, flag);
+            roll = minimum(roll, ROLL_LIMIT, flag);
+            yaw = add(in_force[95:64], x[2]);
+            yaw = maximum(yaw, {~YAW_LIMIT[31], YAW_LIMIT[30:0]}, flag);
+            yaw = minimum(yaw, YAW_LIMIT, flag);
+            pitch = add(in_force[63:32], x[1]);
+            pitch = maximum(pitch, add(left_pitch, {~PITCH_LIMIT[31], PITCH_LIMIT[30:0]}), flag);
+            pitch = minimum(pitch, add(left_pitch, PITCH_LIMIT), flag);
+            status[STATUS_ANGLE_CLAMPED] = flag;
+            if (!finite(roll) || !finite(pitch) || !finite(yaw)) begin
+                status[STATUS_NOT_FINITE] = 1'b1;
+            end
+            angles = {yaw, pitch, roll};
+            return status;
+        endfunction
+
+    endclass
+
 endpackage

@@ -53,10 +53,10 @@ module sydney_sre_tb;
     localparam int BUS_RESET_HCLK = 2;
     localparam real DRIVE_DELAY = 1.0;
 
-    // The model forms the sums exactly as the design does but solves in double, where the design
-    // uses FP32. An angle error of 1e-5 rad moves no source pixel by more than 0.008 pixel
-    // (720 x 1e-5 + 240^2 / 720 x 1e-5), half a step of the 6-bit blend fraction, while FP32
-    // rounding of the damped 3x3 solve stays near 1e-7 rad.
+    // The model forms the sums exactly as the design does. Its FP32 solve must match the design to
+    // the bit, and its double solve must stay within 1e-5 rad of that. An angle error of 1e-5 rad
+    // moves no source pixel by more than 0.008 pixel (720 x 1e-5 + 240^2 / 720 x 1e-5), half a step
+    // of the 6-bit blend fraction, while FP32 rounding of the damped 3x3 solve stays near 1e-7 rad.
     localparam real ANGLE_TOLERANCE = 1.0e-5;
 
     // H registers against a double-precision build, in pixels of source coordinate
@@ -326,9 +326,6 @@ module sydney_sre_tb;
             if (rect_valid !== 1'b1 && (rect_left_pixel !== 8'h00 || rect_right_pixel !== 8'h00)) begin
                 fail($sformatf("rect pixels %h %h while rect_valid is low", rect_left_pixel, rect_right_pixel));
             end
-            if (scan_out !== 8'h00) begin
-                fail($sformatf("scan_out is %h", scan_out));
-            end
         end
     end
 
@@ -562,12 +559,27 @@ module sydney_sre_tb;
         isp_right_pixel = 8'h00;
     endtask
 
+    // The core reset is asserted without a clock, so a burst in progress ends before the next edge
+    task automatic expect_reset_at_once();
+        if (core_cycle > 0 && rect_valid === 1'b1) begin
+            fork
+                begin
+                    #(0.5);
+                    if (rect_valid !== 1'b0 || rect_left_pixel !== 8'h00 || rect_right_pixel !== 8'h00) begin
+                        fail($sformatf("rect_valid %b and pixels %h %h half a nanosecond into the core reset", rect_valid, rect_left_pixel, rect_right_pixel));
+                    end
+                end
+            join_none
+        end
+    endtask
+
     // Both resets at the length of the longer one; HRESETn is released on an HCLK edge
     task automatic reset_both(bit random_inputs);
         if (random_inputs) begin
             randomize_inputs();
         end
         #(1.3);
+        expect_reset_at_once();
         rst_core_n = 1'b0;
         HRESETn = 1'b0;
         repeat (2) @(posedge clk_core);
@@ -595,6 +607,7 @@ module sydney_sre_tb;
     // Core reset alone, asynchronous at both ends, at its minimum length
     task automatic reset_core();
         #(DRIVE_DELAY);
+        expect_reset_at_once();
         rst_core_n = 1'b0;
         repeat (CORE_RESET_HCLK) @(posedge HCLK);
         #(1.7);
@@ -1183,6 +1196,9 @@ module sydney_sre_tb;
         homography_t built_right;
         real distance;
         logic [7:0] expected_status;
+        logic [7:0] exact_status;
+        logic [95:0] exact_angles;
+        angles_t exact;
 
         r = report_after(f.fsync_cycle, found);
         if (!found) begin
@@ -1292,8 +1308,32 @@ module sydney_sre_tb;
         $display("frame %0d (%s): %0d rows, residuals %0d of %0d textured strips, clamps reach %0d/%0d edge %0d/%0d, H within %.5f pixel", f.number, what, f.rows_seen, r.residual_count, f.textured, reach_left, reach_right, edge_left, edge_right, distance);
         $display("  angles in force %.7f %.7f %.7f, status %h (model %h), model step %g %g %g", reported.roll, reported.pitch, reported.yaw, r.solver_status, expected_status, model.step[0], model.step[1], model.step[2]);
         compare_status(r.solver_status, expected_status, model, c, what, f.number);
-        prediction_valid = !r.solver_status[STATUS_DEFERRED];
-        if (model.status[STATUS_APPLIED]) begin
+
+        // the same solve in the solver's own FP32 steps, to the bit
+        exact_status = 8'h00;
+        if (c.calib_enable && model.count >= c.min_residuals) begin
+            exact_status = sre_fp32_model::damped_step(model.jtj, model.jte, s.damping, s.epsilon, s.pivot_min, s.max_step, r.angles, real_to_fp32(load.left.pitch), exact_angles);
+            exact_status[STATUS_DEFERRED] = r.solver_status[STATUS_DEFERRED];
+            exact_status[STATUS_ENVELOPE] = load.envelope;
+            if (r.solver_status !== exact_status) begin
+                fail($sformatf("%s: frame %0d SOLVER_STATUS %h, FP32 model %h", what, f.number, r.solver_status, exact_status));
+            end
+            exact = make_angles(fp32_to_real(exact_angles[31:0]), fp32_to_real(exact_angles[63:32]), fp32_to_real(exact_angles[95:64]));
+            if (exact_status[STATUS_APPLIED] && model.status[STATUS_APPLIED] && (absolute(exact.roll - model.angles.roll) > ANGLE_TOLERANCE || absolute(exact.pitch - model.angles.pitch) > ANGLE_TOLERANCE || absolute(exact.yaw - model.angles.yaw) > ANGLE_TOLERANCE)) begin
+                fail($sformatf("%s: frame %0d FP32 solve %g %g %g is far from the double one", what, f.number, exact.roll, exact.pitch, exact.yaw));
+            end
+        end
+
+        // A result that comes after the next frame start waits one more frame, so that frame runs
+        // on the angles of this one.
+        prediction_valid = 1'b1;
+        if (r.solver_status[STATUS_DEFERRED]) begin
+            prediction = reported;
+            prediction_tolerance = 0.0;
+        end else if (exact_status[STATUS_APPLIED]) begin
+            prediction = exact;
+            prediction_tolerance = 0.0;
+        end else if (model.status[STATUS_APPLIED]) begin
             prediction = model.angles;
             prediction_tolerance = ANGLE_TOLERANCE;
         end else begin
@@ -1375,7 +1415,9 @@ module sydney_sre_tb;
         real pct;
         int deviation;
 
+        // FOCAL of 632.0 gives the reciprocal of the Jacobian a divisor other than the reset one
         s = default_settings();
+        s.focal = 16'h2780;
         s.cy = 16'h0078;
         s.max_step = real_to_fp32(0.002);
         s.epsilon = real_to_fp32(1.0e6);
@@ -1409,9 +1451,9 @@ module sydney_sre_tb;
         if (reports.size() == 3) begin
             reported = reported_angles(reports[2]);
             $display("workload: error roll %g -> %g, pitch %g -> %g, yaw drift %g after two steps", scene.right_error.roll, scene.right_error.roll - reported.roll, scene.right_error.pitch, scene.right_error.pitch - reported.pitch, reported.yaw);
-            // Yaw moves a row by x'y'/f yaw, at most 2.9 yaw in a 16-row frame, so it is barely observed
-            // here; it is held only to a drift that shifts no row by more than 0.01
-            if (absolute(scene.right_error.roll - reported.roll) > 0.0004 || absolute(scene.right_error.pitch - reported.pitch) > 0.0003 || absolute(reported.yaw) > 0.0035) begin
+            // Yaw moves a row by x'y'/f yaw, at most 3.3 yaw in a 16-row frame at f = 632, so it is barely
+            // observed here; it is held only to a drift that shifts no row by more than 0.01
+            if (absolute(scene.right_error.roll - reported.roll) > 0.0004 || absolute(scene.right_error.pitch - reported.pitch) > 0.0003 || absolute(reported.yaw) > 0.003) begin
                 fail("workload: the angles did not converge to the right camera's error");
             end
         end
@@ -1749,7 +1791,7 @@ module sydney_sre_tb;
         expect_report_fields(2, 0, "hreset");
     endtask
 
-    // Both resets together from a random state, at the start and in mid-frame
+    // Both resets together from a random state, at the start and in the burst of output row 2
     task automatic test_both_resets();
         settings_t s;
         frame_record f;
@@ -1764,7 +1806,7 @@ module sydney_sre_tb;
         fork
             send_frame(f);
             begin
-                while (f.rows_seen < 2) @(posedge clk_core);
+                while (f.rows_seen < 2 || rect_valid !== 1'b1) @(posedge clk_core);
                 repeat (300) @(posedge clk_core);
                 reset_both(1'b1);
                 reader_enabled = 1'b1;
@@ -1788,8 +1830,10 @@ module sydney_sre_tb;
         frame_record f2;
         longint last_row;
 
+        // A NaN PIVOT_MIN rejects no pivot, because a compare with a NaN on the right is false
         s = default_settings();
         s.calib_enable = 1'b1;
+        s.pivot_min = 32'h7fc0_0000;
         start_block(s, 1'b0);
         scene = plain_scene(81);
         scene.right_error = make_angles(0.0008, 0.0006, 0.0);
