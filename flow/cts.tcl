@@ -118,26 +118,20 @@ proc inside_macro {x y} {
     return 0
 }
 
-# Path from (x0, y0) to (x1, y1): across on met5 at y0, which may pass over macros, up or
-# down on met4 in a column free of macros (the one nearest x1), and across again at y1
+# Path from (x0, y0) to (x1, y1): across on met5 at y0 to the first column free of
+# macros on the way (met5 may pass over macros, met4 may not), up or down there on met4,
+# and across again at y1. Branches to one row of tiles share their last leg's height,
+# and only their first legs run together.
 proc trunk_path {x0 y0 x1 y1} {
     global dbu
     set margin [expr {round(10 * $dbu)}]
-    set step [expr {round(5 * $dbu)}]
-    set best ""
-    for {set offset 0} {$offset < 4000 * $dbu} {incr offset $step} {
-        foreach cx [list [expr {$x1 - $offset}] [expr {$x1 + $offset}]] {
-            if {![crosses_macro [expr {$cx - $margin}] $y0 [expr {$cx + $margin}] $y1]} {
-                set best $cx
-                break
-            }
-        }
-        if {$best ne ""} {
+    set step [expr {round(5 * $dbu) * ($x1 >= $x0 ? 1 : -1)}]
+    set best $x1
+    for {set cx $x0} {($step > 0 && $cx <= $x1) || ($step < 0 && $cx >= $x1)} {incr cx $step} {
+        if {![crosses_macro [expr {$cx - $margin}] $y0 [expr {$cx + $margin}] $y1]} {
+            set best $cx
             break
         }
-    }
-    if {$best eq ""} {
-        set best $x1
     }
     return [list $x0 $y0 $best $y0 $best $y1 $x1 $y1]
 }
@@ -180,14 +174,17 @@ proc buffer_point {path fraction} {
 }
 
 # Buffers at the given fractions of a path; returns the net that the last one drives
-proc trunk_chain {name input_net path fractions} {
+proc trunk_chain {name input_net path fractions {master ""}} {
     global block trunk_master trunk_cells trunk_nets
+    if {$master eq ""} {
+        set master $trunk_master
+    }
     set net $input_net
     set k 0
     foreach fraction $fractions {
         incr k
         lassign [buffer_point $path $fraction] x y
-        set buffer [odb::dbInst_create $block $trunk_master "${name}_$k"]
+        set buffer [odb::dbInst_create $block $master "${name}_$k"]
         set out [odb::dbNet_create $block "${name}_${k}_net"]
         $out setSigType CLOCK
         [$buffer findITerm A] connect $net
@@ -219,16 +216,15 @@ set tree_nets {}
 set segment [expr {round($clock_trunk_segment * $dbu)}]
 
 # One buffer part way up the channel west of the store column drives the trunk into the
-# mid-height channel, to the root level there: one buffer per tile, side by side. The
-# pin's own driver takes the first part of the channel.
+# mid-height channel, to the root there, which drives the root level: one buffer per
+# tile, side by side. The pin's own driver takes the first part of the channel.
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set hub_x [expr {$store_left + round($clock_root_inset * $dbu)}]
 set rise [list $root_x $pin_y $root_x $mid_y $hub_x $mid_y]
 foreach iterm [$clock_net getITerms] {
     $iterm disconnect
 }
-set root_net [trunk_chain clock_trunk_pin $clock_net $rise [list $clock_pin_buffer_at]]
-set root_net_name [$root_net getName]
+set root_net [trunk_chain clock_trunk_pin $clock_net $rise [list $clock_pin_buffer_at 1.0]]
 
 # Branch paths to the middle of each tile's sinks, and the one stage count that the
 # longest needs
@@ -318,11 +314,12 @@ proc group_middle {group} {
     return [list {} [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
 }
 
-# Levels of groups of at most clock_join_count that join a tile's middle buffers into one
+# Levels of groups of at most clock_join_count that join a tile's middle buffers into
+# few enough for the branch buffer to drive
 proc join_levels {nodes} {
-    global clock_join_count
+    global clock_join_count clock_tap_count
     set levels 0
-    while {[llength $nodes] > 1} {
+    while {[llength $nodes] > $clock_tap_count} {
         set next {}
         foreach group [cluster $nodes $clock_join_count 1000000000] {
             lappend next [group_middle $group]
@@ -336,11 +333,11 @@ proc join_levels {nodes} {
 # In each tile: clock gates and leaf buffers (for the free registers and the SRAMs) form
 # the last level, so that gated and free registers see the same depth. Middle buffers
 # drive the last level, and levels of at most clock_join_count join the middle buffers
-# to the tile's branch buffer. Every tile gets the same number of join levels, a tile
-# that needs fewer taking single buffers at its top.
+# until the tile's branch buffer drives at most clock_tap_count. Every tile gets the
+# same number of join levels, a tile that needs fewer taking single buffers at its top.
 set leaf_span [expr {round($clock_leaf_span * $dbu)}]
 set middle_span [expr {round($clock_middle_span * $dbu)}]
-set depth 1
+set depth 0
 dict for {region path} $branch_paths {
     set last {}
     set free {}
@@ -365,14 +362,22 @@ dict for {region path} $branch_paths {
     set depth [expr {max($depth, [join_levels $middle])}]
 }
 
+# Shorter branches take weaker buffers, so that the tiles' trees start closer together
+set longest 0
 dict for {region path} $branch_paths {
-    set tap [trunk_chain clock_branch_$region $root_net $path [chain_fractions $stages]]
+    set longest [expr {max($longest, [path_length $path])}]
+}
+dict for {region path} $branch_paths {
+    set share [expr {[path_length $path] / double($longest)}]
+    set master [$db findMaster [lindex $clock_branch_cells [expr {$share > 0.66 ? 2 : ($share > 0.33 ? 1 : 0)}]]]
+    set tap [trunk_chain clock_branch_$region $root_net $path [chain_fractions $stages] $master]
     set trunk_nets [lreplace $trunk_nets end end]
     set nodes $middles($region)
     for {set level 1} {$level <= $depth} {incr level} {
         set next {}
         set k 0
-        foreach group [cluster $nodes $clock_join_count 1000000000] {
+        set count [expr {[llength $nodes] > $clock_tap_count ? $clock_join_count : 1}]
+        foreach group [cluster $nodes $count 1000000000] {
             lappend next [drive_group clock_${region}_join${level}_[incr k] $trunk_master $group]
         }
         set nodes $next
@@ -387,8 +392,8 @@ detailed_placement
 foreach name [concat $trunk_cells $tree_cells] {
     [$block findInst $name] setPlacementStatus LOCKED
 }
-set_dont_touch [lsearch -all -inline $trunk_cells clock_trunk_pin_*]
-set_dont_touch [list [$clock_net getName] $root_net_name]
+set_dont_touch [concat $trunk_cells $tree_cells]
+set_dont_touch [concat $trunk_nets $tree_nets]
 
 # HCLK, a small tree near the AHB pins, is left to the tool
 set clock_tree_options {}

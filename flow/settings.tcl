@@ -78,7 +78,9 @@ set clock_leaf_count 16
 set clock_leaf_span 100.0
 set clock_middle_count 16
 set clock_middle_span 300.0
-set clock_join_count 3
+set clock_join_count 4
+set clock_tap_count 4
+set clock_branch_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # Scan
 # Chains snake through bands of eight rows; the enable gets a buffer per 100 um tile

@@ -75,6 +75,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops and chains are inserted by the layout after the floorplan. The RTL ties scan_out low and leaves scan_in open."
 
+# Bus outputs and inputs that a zero-wait AHB-Lite slave leaves fixed or unread
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "The slave has no wait states and answers OKAY to every transfer, so HREADYOUT stays high and HRESP low."
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "An AHB-Lite slave may ignore the burst type and the protection bits, and HTRANS[0] only tells SEQ from NONSEQ, which this slave handles alike."
+
 # Resets
 [[crossing]]
 scheme = "reset"
