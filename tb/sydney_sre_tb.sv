@@ -1406,6 +1406,24 @@ module sydney_sre_tb;
     // Runs
     //------------------------------------------------------------------
 
+    // Near tie in stage 2 of the argmin: left row r, strip s is copied to right row r + 1 at
+    // disparity 37 (cost 0, entry 3 of group 11) and, 24 levels off, to right row r - 1 (entry 2).
+    // Only bit 6 of the cost then separates the pair, and the two give different residuals.
+    function automatic void plant_near_tie(frame_record f, int r, int strip);
+        int column;
+        int level;
+
+        column = STRIP_WIDTH * strip;
+        for (int i = 0; i < STRIP_WIDTH; i++) begin
+            level = f.source_left.get(column + i, r);
+            f.source_right.set(column - 37 + i, r + 1, 8'(level));
+            if (i < 8) begin
+                level = (level < 128) ? level + 3 : level - 3;
+            end
+            f.source_right.set(column - 37 + i, r - 1, 8'(level));
+        end
+    endfunction
+
     // Sustained frames at the shortest line period, calibrating toward a known right-camera error
     task automatic test_workload();
         settings_t s;
@@ -1414,6 +1432,8 @@ module sydney_sre_tb;
         angles_t reported;
         real pct;
         int deviation;
+        strip_result_t near_tie[$];
+        int partial;
 
         // FOCAL of 632.0 gives the reciprocal of the Jacobian a divisor other than the reset one
         s = default_settings();
@@ -1427,6 +1447,15 @@ module sydney_sre_tb;
         scene.right_error = make_angles(0.0016, -0.0012, 0.0);
         for (int n = 0; n < 3; n++) begin
             frames[n] = make_frame(scene, s, ROWS);
+        end
+
+        // the first frame runs on identity homographies, so the model sees the planted strip as sent
+        plant_near_tie(frames[0], 7, 10);
+        near_tie.delete();
+        partial = 0;
+        sre_model::row_residuals(frames[0].source_left, frames[0].source_right, 7, s.texture_gate, SEARCH_RANGE, near_tie, partial);
+        if (near_tie[10].disparity != 37 || near_tie[10].k != 1 || near_tie[10].cost != 0 || !near_tie[10].accepted) begin
+            fail($sformatf("workload: planted strip best at disparity %0d, k %0d, cost %0d, accepted %b", near_tie[10].disparity, near_tie[10].k, near_tie[10].cost, near_tie[10].accepted));
         end
         fork
             begin
