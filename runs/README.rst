@@ -1,0 +1,71 @@
+Runs
+====
+
+Every run that decided something, in order. Layout runs of the clock-tree work
+have their own columns in ``layout.csv`` and their record in
+``layout_clock_tree.rst``. Slack is at the slow corner (setup) and the fast
+corner (hold) unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth_1
+     - a7d1023
+     - synthesis
+     - -3.95 unbuffered, +0.13 by the layout estimate
+     - -4,159 unbuffered
+     - n/a
+     - n/a
+     - n/a
+     - 95,280 cells, 4.188 mm2 with macros
+     - first count at ``LANES = 48``
+   * - layout_1 to layout_9
+     - a7d1023, then e631d51
+     - final
+     - +0.08 to -0.794
+     - 0 to -37.8
+     - +0.138 to -0.043
+     - 0 after routing
+     - 0 router
+     - about 4.65 mm2
+     - ``layout.csv``, ``layout_clock_tree.rst``
+   * - signoff_1
+     - a7d1023
+     - sign-off, all groups but function
+     - +0.015
+     - 0
+     - +0.051
+     - 0
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.473 mm2 cells
+     - ``signoff_1.rst``
+   * - synth_2
+     - 81bbcba
+     - synthesis
+     - -3.31 unbuffered
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 94,313 cells, 4.182 mm2 with macros
+     - after the RTL fixes
+   * - signoff_2
+     - 81bbcba, flow of 5b9c2df
+     - sign-off, all groups but decks
+     - see record
+     - see record
+     - see record
+     - 0 router
+     - not run
+     - 7.595 mm2 die, 1.489 mm2 cells
+     - ``signoff_2.rst``
