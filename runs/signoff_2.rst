@@ -19,7 +19,9 @@ equivalence, RTL against netlist        pass (297 of 82,999 points on random cyc
 bench                                   pass, all ten runs
 coverage                                pass
 placement, antenna, grid, macros        pass
-parasitics, corners                     pass
+parasitics, corners, sdc, constrained   pass
+exceptions, gate simulation, routing    pass
+clocks                                  fail: port registers 1.05 ns from mean
 crossings                               fail: core reset reaches 2,860 gate enables
 slack                                   fail: setup -0.206 ns, hold -0.158 ns (ss)
 electrical                              fail: clock join buffers at 1.52 ns slew
