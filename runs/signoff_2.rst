@@ -17,7 +17,7 @@ Check                                  Result
 lock, design, size, structure           pass
 equivalence, RTL against netlist        pass (297 of 82,999 points on random cycles)
 bench                                   pass, all ten runs
-coverage                                pass
+coverage, mutants, power                pass
 placement, antenna, grid, macros        pass
 parasitics, corners, sdc, constrained   pass
 exceptions, gate simulation, routing    pass
