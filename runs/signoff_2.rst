@@ -17,7 +17,8 @@ Check                                  Result
 lock, design, size, structure           pass
 equivalence, RTL against netlist        pass (297 of 82,999 points on random cycles)
 bench                                   pass, all ten runs
-coverage, mutants, power                pass
+coverage, mutants, power                pass (253.2 mW on the workload)
+static IR drop                          pass, 0.074% fed over every met5 pin
 placement, antenna, grid, macros        pass
 parasitics, corners, sdc, constrained   pass
 exceptions, gate simulation, routing    pass
@@ -68,4 +69,5 @@ clkbuf_16 stage of 0.45 to 0.55 ns at the slow corner with the aging derate
 levels from the pin, which the specification's budget has to be redone for.
 
 Not judged in this run: DRC and LVS (clean on run 1), and the checks listed
-in ``signoff/pending`` that had not reported when this record was written.
+in ``signoff/pending``. The verdict was SIGNOFF FAIL with 23 checks passed
+and crossings, slack, clocks and electrical failed.
