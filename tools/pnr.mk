@@ -47,7 +47,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb scripts/merge_gds.py
 # Pictures of the last stage built, and of the floorplan
 PICTURE_DEF = $(lastword $(wildcard $(addprefix $(LAYOUT_DIR)/,floorplan.def placed.def cts.def routed.def final.def)))
 
-.PHONY: floorplan place cts route final layout picture layout-reports layout-check
+.PHONY: floorplan place cts route final layout picture layout-reports check-floorplan check-floorplan-bad
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/placed.odb
 cts: $(LAYOUT_DIR)/cts.odb
@@ -59,6 +59,9 @@ picture:
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_DEF) PICTURE=$(LAYOUT_DIR)/layout.png \
 		SRAM_LEF=$(LAYOUT_VIEWS)/runtime/$(SRAM_NAME).lef \
 		$(OPENROAD) -no_init -exit scripts/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/floorplan.def PICTURE=$(LAYOUT_DIR)/floorplan.png \
+		SRAM_LEF=$(LAYOUT_VIEWS)/runtime/$(SRAM_NAME).lef \
+		$(OPENROAD) -no_init -exit scripts/picture.tcl >> $(LAYOUT_DIR)/picture.log 2>&1
 	@echo "picture of $(PICTURE_DEF): $(LAYOUT_DIR)/layout.png"
 
 # Checks of the placed design against the floorplan and scan targets

@@ -1,4 +1,4 @@
-# laypnr: trunk nets (loads only clock buffers) keep to met4 and met5
+# laypnr: trunk nets (loads only clock buffers, outside the tiles) keep to met4 and met5
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -8,7 +8,8 @@ foreach net [[ord::get_db_block] getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             incr loads
-            if {[regexp {__clk(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
+            set inst [$iterm getInst]
+            if {[regexp {__clk(buf|inv)} [[$inst getMaster] getName]] && ![string match clock_tile_* [$inst getName]]} {
                 incr buffers
             }
         }
