@@ -1,6 +1,6 @@
 # Clock tree: a planned tree for clk_core (trunk from the pin to a root level in the
-# store column's mid-height channel, branches to the tiles of the core, three levels of
-# clustered buffers in each tile), the tool's tree for HCLK, then repair
+# store column's mid-height channel, branches to the tiles of the core, clustered levels
+# of buffers in each tile), the tool's tree for HCLK, then repair
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
@@ -184,7 +184,8 @@ proc trunk_chain {name input_net path fractions {master ""}} {
     foreach fraction $fractions {
         incr k
         lassign [buffer_point $path $fraction] x y
-        set buffer [odb::dbInst_create $block $master "${name}_$k"]
+        set cell [expr {$k == [llength $fractions] ? $trunk_master : $master}]
+        set buffer [odb::dbInst_create $block $cell "${name}_$k"]
         set out [odb::dbNet_create $block "${name}_${k}_net"]
         $out setSigType CLOCK
         [$buffer findITerm A] connect $net
@@ -205,6 +206,33 @@ proc chain_fractions {stages} {
         lappend fractions [expr {$k / double($stages - 1)}]
     }
     return $fractions
+}
+
+# Trunk nets (loads only clock buffers, outside the tiles): double width and double
+# spacing, on met4 and met5. The levels inside a tile run on normal rules: at double
+# width on met4 and met5 their nets went round the straps and the other trunks, up to
+# three times their length, and broke the slew limit.
+create_ndr -name clock_trunk -width *2 -spacing *2
+proc assign_trunk_rule {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        set loads 0
+        set buffer_loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+                set inst [$iterm getInst]
+                if {[regexp {__clk(buf|inv)} [[$inst getMaster] getName]] && ![string match clock_tile_* [$inst getName]]} {
+                    incr buffer_loads
+                }
+            }
+        }
+        if {$loads > 0 && $loads == $buffer_loads} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+        }
+    }
 }
 
 set trunk_master [$db findMaster $clock_root_cell]
@@ -362,7 +390,8 @@ dict for {region path} $branch_paths {
     set depth [expr {max($depth, [join_levels $middle])}]
 }
 
-# Shorter branches take weaker buffers, so that the tiles' trees start closer together
+# Shorter branches take weaker buffers but for the last, so that the tiles' trees start
+# closer together
 set longest 0
 dict for {region path} $branch_paths {
     set longest [expr {max($longest, [path_length $path])}]
@@ -388,6 +417,7 @@ dict for {region path} $branch_paths {
     lappend tree_nets [$tap getName]
     puts "clock: $region, [llength $members($region)] sinks, $stages trunk buffers over [expr {[path_length $path] / $dbu}] um, $lasts($region) last-level drivers, [llength $middles($region)] middle, $depth join levels"
 }
+assign_trunk_rule
 detailed_placement
 foreach name [concat $trunk_cells $tree_cells] {
     [$block findInst $name] setPlacementStatus LOCKED
@@ -403,27 +433,7 @@ clock_tree_synthesis -clk_nets [[[$block findBTerm HCLK] getNet] getName] -root_
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}$clock_tree_options
 layout_hook after_tree
-
-# Trunk nets: double width and double spacing, on met4 and met5
-create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set loads 0
-    set buffer_loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-            if {[regexp {__clk(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
-                incr buffer_loads
-            }
-        }
-    }
-    if {$loads > 0 && $loads == $buffer_loads} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-    }
-}
+assign_trunk_rule
 
 # Timing after the tree: constraints again with propagated clocks, setup then hold
 set ::clock_tree_built 1

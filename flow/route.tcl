@@ -30,6 +30,12 @@ global_route -end_incremental
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_route -output_drc $layout_dir/route_drc.rpt -droute_end_iter 64
 layout_hook after_route
+
+# Repairs after the route can leave new antenna violations: repair and route once more
+if {[check_antennas] > 0} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_route -output_drc $layout_dir/route_drc.rpt -droute_end_iter 64
+}
 check_antennas -report_file $layout_dir/antenna.rpt
 
 report_design_area

@@ -12,7 +12,6 @@ set sram_lef $::env(SRAM_LEF)
 set sram_lib $::env(SRAM_LIB)
 set slow_lib $::env(SLOW_LIB)
 set fast_lib $::env(FAST_LIB)
-set rc_rules $platform_dir/rcx_patterns.rules
 
 # Floorplan
 # The die is 1.6:1 and its core holds cells and macros at 56% after synthesis: the
@@ -59,28 +58,33 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
 # Clock tree
+# clk_core: a buffer part way up the pin's channel, the root in the store column's
+# mid-height channel, chains of clkbuf_16 (at most 900 um apart) to the tiles of an
+# 8 x 4 grid, and in each tile join levels of at most 4, middle buffers of at most
+# 16 within 300 um, then clock gates and leaf buffers of at most 16 within 100 um.
+# A gate drives at most 8 registers within 80 um. HCLK is left to the tool.
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
-set clock_tree_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_cluster_size 16
-set clock_cluster_diameter 80
 set clock_max_slew 0.40
-set clock_gate_spread 80.0
-set clock_gate_registers 8
-set trunk_bottom_layer met4
 set clock_max_skew 0.15
-set clock_trunk_segment 900.0
-set clock_root_inset 60.0
+set trunk_bottom_layer met4
 set clock_pin_buffer_at 0.4
+set clock_root_inset 60.0
+set clock_trunk_segment 900.0
+set clock_branch_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_tiles_x 8
 set clock_tiles_y 4
+set clock_tap_count 4
+set clock_join_count 4
+set clock_middle_count 16
+set clock_middle_span 300.0
 set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set clock_leaf_count 16
 set clock_leaf_span 100.0
-set clock_middle_count 16
-set clock_middle_span 300.0
-set clock_join_count 4
-set clock_tap_count 4
-set clock_branch_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_gate_registers 8
+set clock_gate_spread 80.0
+set clock_tree_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size 16
+set clock_cluster_diameter 80
 
 # Scan
 # Chains snake through bands of eight rows; the enable gets a buffer per 100 um tile
@@ -93,7 +97,7 @@ set scan_enable_region_cell sky130_fd_sc_hd__buf_16
 
 # Timing repair
 set setup_margin 0.0
-set hold_margin 0.05
+set hold_margin 0.02
 
 # Hooks of the router in use, sourced at named points of the stages when LAYOUT_HOOKS
 # names their folder

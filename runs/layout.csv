@@ -1,8 +1,13 @@
 run,netlist cells,clock tree,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),router violations,antenna violations,utilization (%),hold buffers (% of cell area),clk_core insertion slow (ns),tree pins over 0.40 ns slow,register clock pins over 0.15 ns typical
 layout_1,95280,"trunk to 6 regions, tool's trees below",+0.08 (global route estimate),0.00,+0.06 (global route estimate),0,0,61.8,not measured,3.50 to 4.88,26,8103
 layout_2,95280,"trunk to 13 regions, tool's trees (0.25 ns slew target), gates split to 8 registers",-0.052,-0.201,not measured,0,0,62.5,not measured,2.92 to 5.42,172,17
-layout_3,95280,"as 2, branch chains of unequal length",-0.794,-37.8,-0.034,0,0,62.2,not measured,3.19 to 6.83,190,19
+layout_3,95280,"as 2, branch chains of unequal length",-0.794,-37.8,-0.002,0,0,62.2,not measured,3.19 to 6.83,190,19
 layout_4,95280,"as 2 with 8 regions and equal 3-buffer chains",-0.098,-0.197,-0.203,0,0,62.4,not measured,2.96 to 6.76,136,12
 layout_7,94384,"planned tree, 5 x 3 tiles, three clustered levels per tile",-0.193,-1.607,+0.013,0,0,62.5,not measured,3.63 to 5.86,188,0
 layout_8,94384,"as 7, trunk columns clear of macros, repair on extracted wires",+0.017,0.000,+0.083,0,0,62.5,2.11,3.63 to 5.76,196,0
 layout_9,94384,"as 8 with 8 x 4 tiles",-0.026,-0.081,-0.043,0,0,62.6,1.50,3.80 to 5.60,169,0
+layout_11,94384,"6 x 3 tiles, binary join levels, tile trees evened out by the tool",-0.002,-0.002,+0.103,0,0,63.1,3.29,2.41 to 8.29,46,0
+layout_12,94384,"8 x 4 tiles, 4-way join levels, weaker buffers on short branches",-0.525,-29.5,-0.001,0,0,62.7,1.95,4.59 to 7.69,148,0
+layout_13,94384,"as 12, last branch buffer kept strong",-0.007,-0.007,+0.062,0,5,62.7,1.70,4.18 to 6.75,130,0
+layout_14,94384,"as 13, normal rules inside the tiles, antennas repaired after the last repair",+0.121,0.000,+0.098,0,0,62.8,2.64,4.05 to 6.00,81,0
+layout_15,94384,"as 14, hold margin 0.02 ns in routing repair",+0.060,0.000,+0.088,0,0,62.7,2.09,4.04 to 5.95,81,0

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Every clock trunk segment of a routed layout (DEF) with its layer and width.
 
-A trunk net is a clock net whose loads are all clock buffers or inverters, from the
-clock pin to the last buffer level. Trunks run on met4 and met5 at the trunk rule's
-width; anything below met4 longer than a pin access fails the report.
+A trunk net is a clock net whose loads are all clock buffers or inverters. Trunks run on
+met4 and met5 at the trunk rule's width; anything below met4 longer than a pin access
+fails the report. Nets into buffers whose names start with --local (the levels inside a
+clock tile) are listed apart, with their layers, and are not held to the rule.
 """
 import argparse
 import re
@@ -50,6 +51,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--pin-access", type=float, default=10.0, help="longest piece below met4, um")
+    parser.add_argument("--local", default="clock_tile_", help="name prefix of buffers inside the tiles")
     parser.add_argument("--out", help="report file; default standard output")
     args = parser.parse_args()
 
@@ -89,7 +91,8 @@ def main():
         others = [(inst, pin) for inst, pin in pins if inst != "PIN" and pin not in ("X", "Y") and (inst, pin) not in loads]
         if not loads or others:
             continue
-        trunks += 1
+        local = any(inst.startswith(args.local) for inst, pin in loads)
+        trunks += not local
         rule = words[words.index("NONDEFAULTRULE") + 1] if "NONDEFAULTRULE" in words else None
         length = defaultdict(float)
         taper = defaultdict(float)
@@ -136,9 +139,10 @@ def main():
             note = f", {taper[layer]:.1f} um tapered" if taper[layer] > 0 else ""
             parts.append(f"{layer} {length[layer]:.1f} um at {width:.2f} um{note}")
         longest_low = max(low_pieces, default=0.0)
-        bad = longest_low > args.pin_access or rule is None or sum(length[l] for l in TRUNK_LAYERS) == 0
+        bad = not local and (longest_low > args.pin_access or rule is None or sum(length[l] for l in TRUNK_LAYERS) == 0)
         failures += bad
-        lines.append(f"{'FAIL' if bad else 'ok  '} {name}: rule {rule or 'none'}; " + "; ".join(parts)
+        mark = "tile" if local else ("FAIL" if bad else "ok  ")
+        lines.append(f"{mark} {name}: rule {rule or 'none'}; " + "; ".join(parts)
                      + f"; longest piece below met4 {longest_low:.1f} um")
     lines.append(f"{trunks} trunk nets, {failures} with a piece below met4 over {args.pin_access} um, no trunk rule or no met4/met5")
     text = "\n".join(lines) + "\n"
