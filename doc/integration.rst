@@ -105,6 +105,15 @@ written anything. Note that ``HRESETn`` alone clears the staged and committed
 set on the bus side, so the host must program and commit again before a later
 core reset can bring its set back.
 
+The resets are asynchronous and reach the registers without a clock, also the
+registers behind closed clock gates; no reset opens a clock gate. A two-state
+simulation of the block (or of its netlist) starts every signal at zero, and the
+core reset synchronizer's output then shows no falling edge when ``rst_core_n``
+is first asserted, so the registers behind closed gates keep zero instead of
+their reset values. Such a simulation must hold both resets released for three
+``clk_core`` cycles after time zero and then assert them, as the testbench does.
+A four-state simulation and the silicon need no such step.
+
 A typical start is:
 
 1. Release ``HRESETn`` and ``rst_core_n``.

@@ -14,11 +14,9 @@ module sre_gated_reset_register #(
     localparam int GROUP = 16;
     localparam int GATES = (WIDTH + GROUP - 1) / GROUP;
 
-    // The gates stay open during reset. A simulation that holds reset low from time zero gives the
-    // flops no reset edge, and they then take the reset value at their first clock instead.
-    logic gate_enable;
-
-    assign gate_enable = enable || !rst_n;
+    // The reset is asynchronous and reaches the flops without a clock, so the gates take the
+    // enable alone, and the reset reaches no clock gate's enable. A two-state simulation must
+    // give rst_n a falling edge; the integration notes say how.
 
     for (genvar g = 0; g < GATES; g++) begin : gen_group
         localparam int LOW = g * GROUP;
@@ -29,7 +27,7 @@ module sre_gated_reset_register #(
 
         sre_clock_gate u_gate (
             .clk         (clk),
-            .enable      (gate_enable),
+            .enable      (enable),
             .test_enable (scan_en),
             .gated_clk   (gated_clk)
         );

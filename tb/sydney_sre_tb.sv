@@ -2136,6 +2136,10 @@ module sydney_sre_tb;
         isp_left_pixel = 8'h00;
         isp_right_pixel = 8'h00;
         bus_idle();
+        // Power-up with both resets released for three core cycles: the core reset
+        // synchronizer's output then rises, and the first reset gives every flop behind a
+        // closed clock gate a falling reset edge, also in a two-state simulator
+        repeat (3) @(posedge clk_core);
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "identity";
         end
