@@ -70,6 +70,7 @@
     "files": [
       "model/sre_model_pkg.sv",
       "tb/models/sky130_fd_sc_hd__sdlclkp_4.sv",
+      "tb/models/sky130_fd_sc_hd__mux2_1.sv",
       "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
       "tb/sydney_sre_tb.sv"
     ],

@@ -19,6 +19,13 @@ module sre_reset_sync (
         end
     end
 
-    assign rst_out_n = test_mode ? rst_in_n : stage2;
+    // The bypass is a library mux that synthesis keeps. Mapped freely, it gained the consensus
+    // term rst_in_n & stage2, which carries the raw reset past the synchronizer with test_mode low.
+    sky130_fd_sc_hd__mux2_1 u_bypass (
+        .A0 (stage2),
+        .A1 (rst_in_n),
+        .S  (test_mode),
+        .X  (rst_out_n)
+    );
 
 endmodule
