@@ -54,6 +54,15 @@ if {[llength $clock_gates]} {
 }
 set gates_in_rtl [llength $clock_gates]
 
+# The reset bypass mux stays as instantiated, so that no term of it joins the raw reset
+# to the synchronized one
+set bypass [get_cells -hierarchical -quiet -filter "ref_name == sky130_fd_sc_hd__mux2_1" *]
+if {[llength $bypass] != 1} {
+    puts "ERROR: expected one instantiated reset bypass mux, found [llength $bypass]"
+    exit 1
+}
+set_dont_touch $bypass
+
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 synthesize -stages $out_dir/stages
