@@ -2122,8 +2122,8 @@ module sydney_sre_tb;
         current_output = null;
         out_in_burst = 1'b0;
         out_orphan_reported = 1'b0;
-        rst_core_n = 1'b1;
-        HRESETn = 1'b1;
+        rst_core_n = 1'b0;
+        HRESETn = 1'b0;
         scan_en = 1'b0;
         test_mode = 1'b0;
         scan_in = 8'h00;
@@ -2136,9 +2136,20 @@ module sydney_sre_tb;
         isp_left_pixel = 8'h00;
         isp_right_pixel = 8'h00;
         bus_idle();
-        // Power-up with both resets released for three core cycles: the core reset
-        // synchronizer's output then rises, and the first reset gives every flop behind a
-        // closed clock gate a falling reset edge, also in a two-state simulator
+        // Power-up: a first reset, then three core cycles with both resets released, so
+        // that the core reset synchronizer's output rises and the test's own reset gives
+        // every flop behind a closed clock gate a falling reset edge. A two-state simulator
+        // starts the synchronizer at zero and sees no edge in the first reset. The output
+        // checks start two cycles into the first reset, so that a four-state simulator
+        // flags any control output that the reset leaves unknown.
+        repeat (2) @(posedge clk_core);
+        check_core_outputs = 1'b1;
+        check_bus_outputs = 1'b1;
+        @(posedge clk_core);
+        #(DRIVE_DELAY);
+        rst_core_n = 1'b1;
+        bus_edge();
+        HRESETn = 1'b1;
         repeat (3) @(posedge clk_core);
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "identity";
