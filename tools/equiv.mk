@@ -19,3 +19,6 @@ equiv: $(EQUIV_NETLIST) $(GRADE_VIEWS)
 	    -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -n 3 $(EQUIV_DIR)/run.log; exit $$status
+
+# In make signoff the layout exists, so this proves the routed netlist
+SIGNOFF_CHECKS += equiv
