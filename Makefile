@@ -53,10 +53,13 @@ bench: $(BENCH_BIN)
 	    else echo "FAIL $$run ($$log)"; failed=1; fi; \
 	done; exit $$failed
 
-# Whole sign-off from a clean checkout: layout, the command, then the layout's own checks
+# Whole sign-off from a clean checkout: layout, the command, then the project's own checks,
+# which run whatever the command's verdict
 signoff: views synth layout
-	signoff run $(SIGNOFF_CONFIG)
-	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) $(SIGNOFF_CHECKS))
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
 
 # Constraints and taps before routing, on the placed design once there is one
 EARLY_INPUT = $(firstword $(wildcard $(BUILD)/layout/placed.def) $(BUILD)/synth/$(TOP).v)
