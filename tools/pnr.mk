@@ -105,11 +105,15 @@ $(LAYOUT_DIR)/reports/timing_%.rpt: $(LAYOUT_DIR)/reports/clock_%.rpt scripts/re
 		$(PNR) -exit scripts/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@head -4 $@
 
+# Every report is written before the target fails on any of them
 layout-reports: $(CLOCK_REPORTS) $(TIMING_REPORTS) $(LAYOUT_DIR)/final.odb
+	@status=0; \
 	python3 scripts/report_trunks.py $(LAYOUT_DIR)/final.def --tech-lef $(SKY130HD)/lef/sky130_fd_sc_hd.tlef \
-		--out $(LAYOUT_DIR)/reports/trunks.rpt
-	python3 scripts/report_layout.py $(LAYOUT_DIR)/final.def $(LAYOUT_LEFS) | tee $(LAYOUT_DIR)/reports/layout.rpt
-	@! grep -l "^failures [1-9]" $(CLOCK_REPORTS)
+		--out $(LAYOUT_DIR)/reports/trunks.rpt || status=1; \
+	python3 scripts/report_layout.py $(LAYOUT_DIR)/final.def $(LAYOUT_LEFS) > $(LAYOUT_DIR)/reports/layout.rpt || status=1; \
+	cat $(LAYOUT_DIR)/reports/layout.rpt; \
+	! grep -l "^failures [1-9]" $(CLOCK_REPORTS) || status=1; \
+	exit $$status
 
 SIGNOFF_CHECKS += layout-reports
 
