@@ -3,6 +3,7 @@
 # of buffers in each tile), the tool's tree for HCLK, then repair
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_ports.tcl]
 set_thread_count $threads
 
 source [file join [file dirname [info script]] corners.tcl]
@@ -254,9 +255,12 @@ foreach iterm [$clock_net getITerms] {
 }
 set root_net [trunk_chain clock_trunk_pin $clock_net $rise [list $clock_pin_buffer_at 1.0]]
 
-# Branch paths to the middle of each tile's sinks, and the one stage count that the
-# longest needs
-set branch_paths {}
+# Branches, grouped by side of the root and row of tiles. A group shares one chain from
+# the root through the mid-height channel and up or down its own free column to the row's
+# height, where each tile's own chain starts. With a chain per tile, 16 trunks crowded the
+# mid-height channel and the channel west of the store column, and the router took them
+# down to met1 to met3. Every tile gets the same number of buffers from the root.
+set branch_targets {}
 foreach region $regions {
     set sx 0
     set sy 0
@@ -266,12 +270,91 @@ foreach region $regions {
         incr sy $y
     }
     set n [llength $members($region)]
-    lassign [outside_macros [expr {$sx / $n}] [expr {$sy / $n}] 20000] tx ty
-    dict set branch_paths $region [trunk_path $hub_x $mid_y $tx $ty]
+    dict set branch_targets $region [outside_macros [expr {$sx / $n}] [expr {$sy / $n}] 20000]
 }
-set stages 2
-dict for {region path} $branch_paths {
-    set stages [expr {max($stages, 1 + int(ceil([path_length $path] / double($segment))))}]
+
+set branch_groups {}
+dict for {region target} $branch_targets {
+    lassign $target tx ty
+    regexp {^tile_[0-9]+_([0-9]+)$} $region -> row
+    dict lappend branch_groups [expr {$tx < $hub_x ? "west" : "east"}]_$row $region
+}
+
+# The k-th column from x0 towards x1, on the met4 strap pitch, whose run from y0 to y1
+# keeps off the macros
+proc free_column {x0 x1 y0 y1 index} {
+    global dbu strap_pitch_x
+    set margin [expr {round(10 * $dbu)}]
+    set step [expr {round($strap_pitch_x * $dbu) * ($x1 >= $x0 ? 1 : -1)}]
+    set found 0
+    for {set cx $x0} {abs($cx - $x0) < round(1500 * $dbu)} {incr cx $step} {
+        if {![crosses_macro [expr {$cx - $margin}] $y0 [expr {$cx + $margin}] $y1]} {
+            if {$found == $index} {
+                return $cx
+            }
+            incr found
+        }
+    }
+    return $x1
+}
+
+set strap_pitch_x $clock_strap_pitch_x
+set line_pitch [expr {round($clock_strap_pitch_y * $dbu)}]
+set shared_paths {}
+set tile_paths {}
+foreach side {west east} {
+    set keys {}
+    dict for {key group} $branch_groups {
+        if {[string match ${side}_* $key]} {
+            lappend keys $key
+        }
+    }
+    set keys [lsort $keys]
+    set lane 0
+    set columns(up) 0
+    set columns(down) 0
+    foreach key $keys {
+        set group [dict get $branch_groups $key]
+        set sum_y 0
+        set far_x $hub_x
+        foreach region $group {
+            lassign [dict get $branch_targets $region] tx ty
+            incr sum_y $ty
+            if {abs($tx - $hub_x) > abs($far_x - $hub_x)} {
+                set far_x $tx
+            }
+        }
+        set row_y [expr {$sum_y / [llength $group]}]
+        set first_y [expr {$mid_y + round(($lane - ([llength $keys] - 1) / 2.0) * $line_pitch)}]
+        incr lane
+        set way [expr {$row_y >= $first_y ? "up" : "down"}]
+        set column [free_column $hub_x $far_x $first_y $row_y $columns($way)]
+        incr columns($way)
+        dict set shared_paths $key [list $hub_x $mid_y $hub_x $first_y $column $first_y $column $row_y]
+        set order [lsort -integer -index 1 [lmap region $group {list $region [expr {abs([lindex [dict get $branch_targets $region] 0] - $column)}]}]]
+        set k 0
+        foreach item $order {
+            set region [lindex $item 0]
+            lassign [dict get $branch_targets $region] tx ty
+            set line_y [expr {$row_y + round(($k - ([llength $group] - 1) / 2.0) * $line_pitch)}]
+            incr k
+            dict set tile_paths $region [list $column $row_y $column $line_y $tx $line_y $tx $ty]
+        }
+    }
+}
+
+# Stages: a shared chain has a buffer at the root and one per segment after it, and the
+# longest shared and own chains together set the count for every tile
+set shared_stages {}
+dict for {key path} $shared_paths {
+    dict set shared_stages $key [expr {max(1, int(ceil([path_length $path] / double($segment))))}]
+}
+set stages 3
+dict for {key group} $branch_groups {
+    foreach region $group {
+        set own [expr {max(2, 1 + int(ceil([path_length [dict get $tile_paths $region]] / double($segment))))}]
+        set stages [expr {max($stages, [dict get $shared_stages $key] + $own)}]
+    }
 }
 
 # Groups of nodes ({iterm x y}), split at the median of the longer side until each has
@@ -366,7 +449,7 @@ proc join_levels {nodes} {
 set leaf_span [expr {round($clock_leaf_span * $dbu)}]
 set middle_span [expr {round($clock_middle_span * $dbu)}]
 set depth 0
-dict for {region path} $branch_paths {
+foreach region $regions {
     set last {}
     set free {}
     foreach iterm $members($region) {
@@ -390,16 +473,91 @@ dict for {region path} $branch_paths {
     set depth [expr {max($depth, [join_levels $middle])}]
 }
 
-# Shorter branches take weaker buffers but for the last, so that the tiles' trees start
-# closer together
-set longest 0
-dict for {region path} $branch_paths {
-    set longest [expr {max($longest, [path_length $path])}]
+# Shared chains take the strongest buffer. A tile's own chain takes weaker buffers on a
+# shorter branch, so that the tiles' trees start closer together, but never weaker than
+# its next segment's length allows, and its last buffer is strong.
+proc chain_points {path fractions} {
+    set points {}
+    foreach fraction $fractions {
+        lappend points [buffer_point $path $fraction]
+    }
+    return $points
 }
-dict for {region path} $branch_paths {
-    set share [expr {[path_length $path] / double($longest)}]
-    set master [$db findMaster [lindex $clock_branch_cells [expr {$share > 0.66 ? 2 : ($share > 0.33 ? 1 : 0)}]]]
-    set tap [trunk_chain clock_branch_$region $root_net $path [chain_fractions $stages] $master]
+
+proc segment_cell {length weakest} {
+    global clock_branch_cells clock_segment_reach dbu
+    set index $weakest
+    set k 0
+    foreach reach $clock_segment_reach {
+        incr k
+        if {$length > $reach * $dbu} {
+            set index [expr {max($index, $k)}]
+        }
+    }
+    return [lindex $clock_branch_cells $index]
+}
+
+proc place_chain {name input_net points cells} {
+    global block trunk_cells trunk_nets
+    set net $input_net
+    set k 0
+    foreach point $points cell $cells {
+        incr k
+        lassign $point x y
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${name}_$k"]
+        set out [odb::dbNet_create $block "${name}_${k}_net"]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $out
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend trunk_cells [$buffer getName]
+        lappend trunk_nets [$out getName]
+        set net $out
+    }
+    return $net
+}
+
+set longest 0
+dict for {key tiles} $branch_groups {
+    foreach region $tiles {
+        set total [expr {[path_length [dict get $shared_paths $key]] + [path_length [dict get $tile_paths $region]]}]
+        set longest [expr {max($longest, $total)}]
+    }
+}
+set split_nets {}
+set split_points {}
+dict for {key path} $shared_paths {
+    dict set split_points $key [buffer_point $path 1.0]
+    set count [dict get $shared_stages $key]
+    set fractions {}
+    for {set k 0} {$k < $count} {incr k} {
+        lappend fractions [expr {$k / double($count)}]
+    }
+    dict set split_nets $key [place_chain clock_trunk_$key $root_net [chain_points $path $fractions] \
+        [lrepeat $count [lindex $clock_branch_cells end]]]
+}
+set branch_list {}
+dict for {key tiles} $branch_groups {
+    foreach region $tiles {
+        lappend branch_list [list $key $region]
+    }
+}
+foreach branch $branch_list {
+    lassign $branch key region
+    set path [dict get $tile_paths $region]
+    set own [expr {$stages - [dict get $shared_stages $key]}]
+    set total [expr {[path_length [dict get $shared_paths $key]] + [path_length $path]}]
+    set share [expr {$total / double($longest)}]
+    set weakest [expr {$share > 0.66 ? 2 : ($share > 0.33 ? 1 : 0)}]
+    set points [lreplace [chain_points $path [chain_fractions $own]] 0 0 [dict get $split_points $key]]
+    set cells {}
+    foreach point [lrange $points 0 end-1] next [lrange $points 1 end] {
+        set length [expr {abs([lindex $next 0] - [lindex $point 0]) + abs([lindex $next 1] - [lindex $point 1])}]
+        lappend cells [segment_cell $length $weakest]
+    }
+    lappend cells [lindex $clock_branch_cells end]
+    set tap [place_chain clock_branch_$region [dict get $split_nets $key] $points $cells]
     set trunk_nets [lreplace $trunk_nets end end]
     set nodes $middles($region)
     for {set level 1} {$level <= $depth} {incr level} {
@@ -415,10 +573,172 @@ dict for {region path} $branch_paths {
         [lindex $node 0] connect $tap
     }
     lappend tree_nets [$tap getName]
-    puts "clock: $region, [llength $members($region)] sinks, $stages trunk buffers over [expr {[path_length $path] / $dbu}] um, $lasts($region) last-level drivers, [llength $middles($region)] middle, $depth join levels"
+    puts "clock: $region, [llength $members($region)] sinks, $stages trunk buffers ($own own: [join $cells { }]) over [expr {$total / $dbu}] um, $lasts($region) last-level drivers, [llength $middles($region)] middle, $depth join levels"
 }
+
+# Clones for wide nets
+# A trunk or join net whose loads lie far apart (the top join levels of a tile that a
+# macro splits) broke the slew limit once routed: its loads lie over clock_clone_spread
+# in all from their median. Copies of its driver, on the same
+# input, each take a part of its loads, so that no level is added.
+set clone_reach [expr {round($clock_clone_spread * $dbu)}]
+foreach name [concat $trunk_cells $tree_cells] {
+    if {![regexp {^clock_(trunk|branch|tile_.*_join)} $name]} {
+        continue
+    }
+    set driver [$block findInst $name]
+    set net [[$driver findITerm X] getNet]
+    set loads {}
+    foreach iterm [net_loads $net] {
+        lappend loads [node_of $iterm]
+    }
+    lassign [$driver getLocation] dx dy
+    lassign [group_middle $loads] - mx my
+    set spread 0
+    foreach node $loads {
+        incr spread [expr {abs([lindex $node 1] - $mx) + abs([lindex $node 2] - $my)}]
+    }
+    if {[llength $loads] < 2 || $spread <= $clone_reach} {
+        continue
+    }
+    set parts [expr {min([llength $loads], int(ceil($spread / double($clone_reach))))}]
+    set groups [cluster $loads [expr {int(ceil([llength $loads] / double($parts)))}] 1000000000]
+    set input [[$driver findITerm A] getNet]
+    set k 0
+    foreach group [lrange $groups 1 end] {
+        set clone [odb::dbInst_create $block [$driver getMaster] "${name}_clone_[incr k]"]
+        set clone_net [odb::dbNet_create $block "${name}_clone_${k}_net"]
+        $clone_net setSigType CLOCK
+        [$clone findITerm A] connect $input
+        [$clone findITerm X] connect $clone_net
+        foreach node $group {
+            set iterm [lindex $node 0]
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        $clone setLocation $dx $dy
+        $clone setPlacementStatus PLACED
+        lappend tree_cells [$clone getName]
+        lappend tree_nets [$clone_net getName]
+    }
+    puts "clock: $name drives [llength $loads] loads spread over [expr {$spread / $dbu}] um, [llength $groups] copies"
+}
+
 assign_trunk_rule
 detailed_placement
+
+# Port registers
+# Port budgets count from the mean clock arrival at the registers, and sign-off holds
+# the registers on port paths to 0.5 ns of it, while the tiles' arrivals spread over
+# about 1.5 ns. Each port register moves to the leaf net nearby whose registers are
+# closest to the mean; behind a clock gate, the gate moves among the middle nets.
+proc pin_arrival {iterm} {
+    return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [pin_arrival $iterm]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+proc iterm_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc report_port_registers {label registers mean} {
+    set worst 0.0
+    foreach inst $registers {
+        set offset [expr {[pin_arrival [$inst findITerm CLK]] - $mean}]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+    }
+    puts [format "clock: port registers %s, %d of them, mean of the registers %.3f ns, worst offset %+.3f ns" \
+        $label [llength $registers] $mean $worst]
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+set register_pins [all_registers -clock clk_core -clock_pins]
+set arrival_sum 0.0
+foreach pin $register_pins {
+    set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}]
+}
+set register_mean [expr {$arrival_sum / [llength $register_pins]}]
+
+set port_registers [port_registers]
+report_port_registers before $port_registers $register_mean
+
+# Sinks to move: the register's own clock pin on a leaf net, or its gate's on a middle net
+set port_sinks {}
+foreach inst $port_registers {
+    set clock_pin [$inst findITerm CLK]
+    set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+    if {[regexp {^clock_tile_.*_leaf_} [$driver getName]]} {
+        dict lappend port_sinks $clock_pin 0.0
+    } elseif {[regexp {dlclkp} [[$driver getMaster] getName]]} {
+        set gate_pin [$driver findITerm CLK]
+        dict lappend port_sinks $gate_pin [expr {[pin_arrival $clock_pin] - [pin_arrival $gate_pin]}]
+    }
+}
+
+# Candidate nets by level, with their drivers' places and arrivals
+foreach level {leaf middle} {
+    set candidates($level) {}
+}
+foreach net [$block getNets] {
+    if {![regexp {^clock_tile_.*_(leaf|middle)_[0-9]+_net$} [$net getName] -> level]} {
+        continue
+    }
+    set loads [net_loads $net]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    lappend candidates($level) [list $net {*}[iterm_point [$net getFirstOutput]] [mean_arrival $loads]]
+}
+
+set port_radius [expr {round($clock_port_radius * $dbu)}]
+dict for {sink offsets} $port_sinks {
+    set offset 0.0
+    foreach value $offsets {
+        set offset [expr {$offset + $value / [llength $offsets]}]
+    }
+    set target [expr {$register_mean - $offset}]
+    set level [expr {[regexp {dlclkp} [[[$sink getInst] getMaster] getName]] ? "middle" : "leaf"}]
+    lassign [iterm_point $sink] sx sy
+    set current [$sink getNet]
+    set best $current
+    set best_error [expr {abs([pin_arrival $sink] - $target)}]
+    if {$best_error <= $clock_port_tolerance} {
+        continue
+    }
+    foreach candidate $candidates($level) {
+        lassign $candidate net x y arrival
+        set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+        if {$distance > $port_radius || [info exists added([$net getName])] && $added([$net getName]) >= $clock_port_added} {
+            continue
+        }
+        set error [expr {abs($arrival - $target) + $distance / double($dbu) * $clock_port_wire_cost}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    if {$best ne $current} {
+        $sink disconnect
+        $sink connect $best
+        incr added([$best getName])
+    }
+}
+
+estimate_parasitics -placement
+report_port_registers after $port_registers $register_mean
+
 foreach name [concat $trunk_cells $tree_cells] {
     [$block findInst $name] setPlacementStatus LOCKED
 }

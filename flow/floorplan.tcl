@@ -15,6 +15,9 @@ source $platform_dir/setRC.tcl
 layout_hook after_read
 set_dont_use $dont_use_cells
 
+# Repairs may buffer the reset bypass mux but never remap it
+set_dont_touch [get_cells *u_bypass]
+
 # Outline
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]

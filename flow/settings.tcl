@@ -59,10 +59,16 @@ set antenna_margin 30
 
 # Clock tree
 # clk_core: a buffer part way up the pin's channel, the root in the store column's
-# mid-height channel, chains of clkbuf_16 (at most 900 um apart) to the tiles of an
-# 8 x 4 grid, and in each tile join levels of at most 4, middle buffers of at most
-# 16 within 300 um, then clock gates and leaf buffers of at most 16 within 100 um.
-# A gate drives at most 8 registers within 80 um. HCLK is left to the tool.
+# mid-height channel, and a shared chain of clkbuf_16 (at most 900 um apart) for each
+# side and row of an 8 x 4 grid of tiles, each on its own met5 line and met4 column, to
+# where the tiles' own chains start. Own chains take weaker buffers on short branches,
+# but clkbuf_8 over 250 um and clkbuf_16 over 450 um. In each tile join levels of at
+# most 4, middle buffers of at most 16 within 300 um, then clock gates and leaf buffers
+# of at most 16 within 100 um. A trunk or join buffer whose loads spread over 300 um
+# gets copies that share them. A gate drives at most 8 registers within 80 um.
+# Registers on port paths take the leaf (or their gate the middle net) within 150 um
+# whose arrival is nearest the mean of the registers, at most two more loads a net.
+# HCLK is left to the tool.
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_max_slew 0.40
 set clock_max_skew 0.15
@@ -71,6 +77,10 @@ set clock_pin_buffer_at 0.4
 set clock_root_inset 60.0
 set clock_trunk_segment 900.0
 set clock_branch_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_segment_reach {250.0 450.0}
+set clock_clone_spread 300.0
+set clock_strap_pitch_x 27.14
+set clock_strap_pitch_y 27.2
 set clock_tiles_x 8
 set clock_tiles_y 4
 set clock_tap_count 4
@@ -82,6 +92,10 @@ set clock_leaf_count 16
 set clock_leaf_span 100.0
 set clock_gate_registers 8
 set clock_gate_spread 80.0
+set clock_port_radius 150.0
+set clock_port_tolerance 0.10
+set clock_port_added 2
+set clock_port_wire_cost 0.0003
 set clock_tree_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 16
 set clock_cluster_diameter 80
@@ -98,6 +112,17 @@ set scan_enable_region_cell sky130_fd_sc_hd__buf_16
 # Timing repair
 set setup_margin 0.0
 set hold_margin 0.02
+
+# ECO on the routed database
+# Registers on port paths over 0.10 ns from the mean, by this extraction, get a leaf of
+# their own (a clock buffer or delay cell) if that gains 0.05 ns: sign-off's extraction
+# put them up to 0.33 ns further off than this one.
+set eco_port_tolerance 0.10
+set eco_port_gain 0.05
+set eco_port_radius 300.0
+set eco_port_leaf_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+set eco_cap_margin 10
+set eco_slew_margin 5
 
 # Hooks of the router in use, sourced at named points of the stages when LAYOUT_HOOKS
 # names their folder

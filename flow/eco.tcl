@@ -1,0 +1,232 @@
+# ECO on the routed database: registers on port paths move to leaf nets nearer the mean
+# clock arrival, as sign-off measures it on extracted wires; then limits and timing are
+# repaired and the changed nets routed again
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+source [file join [file dirname [info script]] corners.tcl]
+read_db $layout_dir/routed.odb
+set ::test_ports_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+layout_hook after_read
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_bottom_layer-$max_routing_layer
+set_placement_padding -masters $tie_cell -left 1 -right 1
+source [file join [file dirname [info script]] clock_ports.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+# Extracted wires for each corner, with the rules that sign-off takes for it
+proc extract_corners {} {
+    global layout_dir
+    foreach {corner rules} {slow max fast min} {
+        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+        write_spef $layout_dir/eco_$corner.spef
+        read_spef -corner $corner $layout_dir/eco_$corner.spef
+    }
+}
+
+extract_corners
+
+# Latency of each register of clk_core at the slow corner, midway between early and late
+proc register_latencies {} {
+    set latency {}
+    dict for {pin time} [dict get [::clock_arrival::sinks clk_core] slow] {
+        dict set latency [get_full_name $pin] $time
+    }
+    return $latency
+}
+
+proc leaf_latency {net latency} {
+    set sum 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm isInputSignal] && [dict exists $latency $name]} {
+            set sum [expr {$sum + [dict get $latency $name]}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+proc report_ports {label registers latency mean} {
+    set worst 0.0
+    set over 0
+    foreach inst $registers {
+        set name "[$inst getName]/CLK"
+        if {![dict exists $latency $name]} {
+            continue
+        }
+        set offset [expr {[dict get $latency $name] - $mean}]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+        if {abs($offset) > $::eco_port_tolerance} {
+            incr over
+        }
+    }
+    puts [format "eco: port registers %s, mean %.3f ns, worst offset %+.3f ns, %d over %.2f ns" \
+        $label $mean $worst $over $::eco_port_tolerance]
+}
+
+set latency [register_latencies]
+set mean [expr {[tcl::mathop::+ {*}[dict values $latency]] / [dict size $latency]}]
+set port_registers [port_registers]
+report_ports before $port_registers $latency $mean
+
+# Midway latency of one pin at the slow corner, as sign-off's helper reads it
+proc pin_latency {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    set head "(clk_core ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Middle nets, with their driver's place and the latency at their leaves' inputs
+set middles {}
+foreach net [$block getNets] {
+    if {![regexp {^clock_tile_.*_middle_[0-9]+(_clone_[0-9]+)?_net$} [$net getName]]} {
+        continue
+    }
+    foreach iterm [net_loads $net] {
+        set leaf [$iterm getInst]
+        if {[regexp {^clock_tile_.*_leaf_[0-9]+$} [$leaf getName]]} {
+            set time [pin_latency [get_pins "[$leaf getName]/A"]]
+            if {$time ne ""} {
+                set box [[$net getFirstOutput] getBBox]
+                lappend middles [list $net [$box xMin] [$box yMin] $time]
+                break
+            }
+        }
+    }
+}
+
+# A port register far from the mean gets a leaf of its own beside it: a clock buffer or
+# a clock delay cell, on a middle net nearby, whichever pair the timer puts nearest the
+# mean. Moving it onto a far leaf instead lengthened that leaf's wire and broke the
+# 150 ps register pin slew at the typical corner.
+global_route -start_incremental
+set port_radius [expr {round($eco_port_radius * $dbu)}]
+set moved 0
+foreach inst $port_registers {
+    set clock_pin [$inst findITerm CLK]
+    set name "[$inst getName]/CLK"
+    if {![dict exists $latency $name] || ![regexp {^clock_tile_.*_leaf_} [[[[$clock_pin getNet] getFirstOutput] getInst] getName]]} {
+        continue
+    }
+    set error [expr {abs([dict get $latency $name] - $mean)}]
+    if {$error <= $eco_port_tolerance} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set nearby {}
+    foreach middle $middles {
+        lassign $middle net mx my time
+        set distance [expr {abs($mx - $x) + abs($my - $y)}]
+        if {$distance <= $port_radius} {
+            lappend nearby [list $net $time]
+        }
+    }
+    if {![llength $nearby]} {
+        continue
+    }
+
+    set old [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $eco_port_leaf_cells 0]] "clock_port_leaf_[incr moved]"]
+    set leaf_net [odb::dbNet_create $block "clock_port_leaf_${moved}_net"]
+    $leaf_net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $old setDoNotTouch 0
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+    [$buffer findITerm X] connect $leaf_net
+    $old setDoNotTouch 1
+    set best ""
+    set best_error [expr {$error - $eco_port_gain}]
+    foreach cell $eco_port_leaf_cells {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        set input [get_pins "[$buffer getName]/A"]
+        set output [get_pins "[$buffer getName]/X"]
+        foreach candidate $nearby {
+            lassign $candidate net time
+            set input_net [[$buffer findITerm A] getNet]
+            if {$input_net ne "NULL"} {
+                $input_net setDoNotTouch 0
+                [$buffer findITerm A] disconnect
+                $input_net setDoNotTouch 1
+            }
+            $net setDoNotTouch 0
+            [$buffer findITerm A] connect $net
+            $net setDoNotTouch 1
+            set late [pin_latency $output]
+            set early [pin_latency $input]
+            if {$late eq "" || $early eq ""} {
+                continue
+            }
+            set estimate [expr {$time + $late - $early}]
+            if {abs($estimate - $mean) < $best_error} {
+                set best [list $cell $net]
+                set best_error [expr {abs($estimate - $mean)}]
+            }
+        }
+    }
+    set input_net [[$buffer findITerm A] getNet]
+    $input_net setDoNotTouch 0
+    [$buffer findITerm A] disconnect
+    $input_net setDoNotTouch 1
+    if {$best eq ""} {
+        $clock_pin disconnect
+        $old setDoNotTouch 0
+        $clock_pin connect $old
+        $old setDoNotTouch 1
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $leaf_net
+        incr moved -1
+        continue
+    }
+    lassign $best cell net
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    $net setDoNotTouch 0
+    [$buffer findITerm A] connect $net
+    $net setDoNotTouch 1
+    foreach changed [list $old $net] {
+        if {[$changed getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed getWire]
+        }
+    }
+    puts [format "eco: %s %+.3f ns from the mean, own %s on %s, estimate %+.3f ns" [$inst getName] \
+        [expr {[dict get $latency $name] - $mean}] $cell [$net getName] $best_error]
+}
+puts "eco: $moved port registers on leaves of their own"
+
+# Capacitance and slew with a margin, since the SRAM outputs' 27.56 fF left no room for
+# the difference between this extraction and sign-off's
+repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $layout_dir/eco_drc.rpt -droute_end_iter 64
+layout_hook after_route
+if {[check_antennas] > 0} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_route -output_drc $layout_dir/eco_drc.rpt -droute_end_iter 64
+}
+check_antennas -report_file $layout_dir/eco_antenna.rpt
+
+extract_corners
+report_ports after $port_registers [register_latencies] $mean
+
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+write_db $layout_dir/eco.odb
