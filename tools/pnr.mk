@@ -33,9 +33,10 @@ endef
 
 $(eval $(call layout_stage,floorplan,floorplan,$(LAYOUT_NETLIST) $(LAYOUT_SDC),flow/scan.tcl flow/pdn.tcl))
 $(eval $(call layout_stage,place,placed,$(LAYOUT_DIR)/floorplan.odb,flow/scan.tcl))
-$(eval $(call layout_stage,cts,cts,$(LAYOUT_DIR)/placed.odb,))
+$(eval $(call layout_stage,cts,cts,$(LAYOUT_DIR)/placed.odb,flow/clock_ports.tcl))
 $(eval $(call layout_stage,route,routed,$(LAYOUT_DIR)/cts.odb,))
-$(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/routed.odb,))
+$(eval $(call layout_stage,eco,eco,$(LAYOUT_DIR)/routed.odb,flow/clock_ports.tcl))
+$(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/eco.odb,))
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb scripts/merge_gds.py
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd layout_def=$(LAYOUT_DIR)/final.def -rd out=$@ \
@@ -47,11 +48,12 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb scripts/merge_gds.py
 # Pictures of the last stage built, and of the floorplan
 PICTURE_DEF = $(lastword $(wildcard $(addprefix $(LAYOUT_DIR)/,floorplan.def placed.def cts.def routed.def final.def)))
 
-.PHONY: floorplan place cts route final layout picture layout-reports check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts route eco final layout picture layout-reports check-floorplan check-floorplan-bad
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/placed.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/routed.odb
+eco: $(LAYOUT_DIR)/eco.odb
 final: $(LAYOUT_DIR)/final.odb
 layout: $(LAYOUT_DIR)/final.gds
 
