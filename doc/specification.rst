@@ -23,6 +23,10 @@ views described below. The ports and registers are specified in the interface
 document, and what the surrounding chip must provide is in the integration
 notes.
 
+The RTL is frozen at commit ae0d486, with the outline given under Floorplan. A
+later change to the RTL needs a reason from a report, a review or a failing
+test, and names it.
+
 Units
 =====
 
@@ -986,11 +990,13 @@ Floorplan
 =========
 
 The die is a 1.6:1 rectangle whose core holds the cells and the macros at 56 %
-utilization. The first full synthesis gives 1.06 mm\ :sup:`2` of cells, and the
-eleven macros of 683.1 x 416.54 um take 0.2845 mm\ :sup:`2` each,
-3.13 mm\ :sup:`2` in all. That is a core of about 7.48 mm\ :sup:`2`, and the
-current floorplan has a die of 3,459.66 x 2,162.40 um with the core about 10 um
-inside it. The outline is fixed at RTL freeze.
+utilization. The eleven macros of 683.1 x 416.54 um take 0.2845 mm\ :sup:`2`
+each, 3.13 mm\ :sup:`2` in all. At RTL freeze (commit ae0d486) synthesis gives
+94,569 cells and 4.184 mm\ :sup:`2` of cells and macros, so the core needs
+7.472 mm\ :sup:`2`. The frozen outline is a core of 7,534 sites by 793 rows,
+3,465.64 x 2,156.96 um (7.475 mm\ :sup:`2`, 55.97 % at freeze), inside a die of
+3,485.88 x 2,178.72 um (7,594,756 um\ :sup:`2`, 1.600:1), with the core 10.12 um
+inside it east and west and 10.88 um north and south.
 
 Data flows from west to east. The west band holds the two window quads, the left
 camera to the north and the right camera to the south. In each quad the four
@@ -1047,21 +1053,55 @@ Clock tree
 ==========
 
 ``clk_core`` enters on the south edge at the foot of the channel between the
-west band and the store column (x = 1,546.75 um in the current floorplan). A
-met4 trunk runs up that channel to the root buffer in the store column's
-mid-height channel, about 170 um west of the die centre. From there an H-tree of
-``clkbuf_16`` trunk buffers reaches the quads, the store column and the east
-band. Horizontal segments run on met5 and vertical ones on met4 in the channels,
-all at double width and double spacing. Clock gates form the last level, and no
-buffer follows a gate. Nets from the last buffer level to the gates and flops
-are leaf nets on normal rules.
+west band and the store column (x = 1,546.75 um in the current floorplan). Two
+``clkbuf_16`` take it up that channel to the root in the store column's
+mid-height channel. The core is cut into 8 x 4 tiles for the tree, and the
+branches are grouped by side of the root and by row of tiles. Each of the eight
+groups shares a chain of ``clkbuf_16`` that leaves the root on its own met5 line
+of the mid-height channel and runs up or down its own free met4 column to the
+row's height. There each tile's own chain starts and runs, on a line of its own,
+to the middle of the tile's sinks. With one chain per tile, 16 trunks crowded
+the mid-height channel and the channel west of the store column, and the router
+took many of them down to met1 to met3. Every tile has five trunk buffers from
+the root. Chains are at most 900 um between buffers. A tile's own chain takes
+``clkbuf_4`` or ``clkbuf_8`` where its branch is short, so that the tiles start
+closer together, but never a buffer weaker than its next segment needs
+(``clkbuf_8`` over 250 um, ``clkbuf_16`` over 450 um).
+
+Inside a tile, join levels of at most four buffers reach the middle buffers
+(at most 16 within 300 um), which drive the last level. That level holds the
+clock gates and ``clkbuf_8`` leaves for the free registers and the SRAM clock
+pins (at most 16 within 100 um), so gated and free registers are at the same
+depth, and no buffer follows a gate. A gate drives at most 8 registers within
+80 um, and placement copies gates for that. Where a trunk or join buffer's loads
+lie more than 300 um in all from their median, as in a tile that a macro splits,
+copies of the buffer on the same input share the loads, so that no level is
+added.
+
+Trunk nets, which drive only trunk buffers, take double width and double spacing
+and keep to met4 and met5. The nets inside the tiles are on normal rules, since
+at double width they went round the straps and broke the slew limit.
+
+The port budgets count from the mean clock arrival at the registers, and the
+registers on port paths must stay within 0.5 ns of it. After the tree is built,
+each such register moves to the leaf net within 150 um whose registers are
+nearest the mean (a gated one moves its gate among the middle nets). An ECO on
+the routed layout measures the arrivals again on extracted wires, midway between
+early and late as sign-off does. A register still more than 0.10 ns from the
+mean gets a ``clkbuf_4`` leaf of its own beside it, on the middle net within
+300 um whose leaves' registers are nearest the mean. The margin is wide because
+sign-off's extraction put port registers up to 0.33 ns further from the mean
+than the layout's own.
 
 The insertion delay of ``clk_core`` may be at most 4.0 ns at the slow corner,
-to balance with the ISP and the disparity engine. It is split into 0.5 ns from
-the pin to the root, 2.4 ns from the root to the last buffer and 0.7 ns for the
-gate, which leaves 0.4 ns. A script on the final layout reports each trunk
-segment's layer and width, and another reads the slew at each clock-tree pin at
-each corner and mode against the 0.40 ns limit.
+to balance with the ISP and the disparity engine. The plan split it into 0.5 ns
+from the pin to the root, 2.4 ns from the root to the last buffer and 0.7 ns for
+the gate, which leaves 0.4 ns. On the layout a ``clkbuf_16`` stage costs 0.45 to
+0.55 ns at the slow corner with the aging derate, not 0.3 ns, and the far tiles
+of this die need 12 levels from the pin to a register, so the tree misses the
+cap. The target stands, and the miss is listed with its figure. A script on the
+final layout reports each trunk segment's layer and width, and another reads the
+slew at each clock-tree pin at each corner and mode against the 0.40 ns limit.
 
 ``HCLK`` clocks only the AHB slave and its side of the crossings in the south
 logic, and gets a small tree of its own there.
