@@ -23,6 +23,9 @@ SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 # Checks that the layout adds to make signoff (tools/pnr.mk may append targets)
 SIGNOFF_CHECKS ?=
 
+# Options for the sign-off command in make signoff, such as --record for a whole run
+SIGNOFF_FLAGS ?=
+
 .PHONY: all views synth bench sim equiv early signoff ci check-tools
 all: synth
 
@@ -57,7 +60,7 @@ bench: $(BENCH_BIN)
 # which run whatever the command's verdict
 signoff: views synth layout
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
