@@ -35,6 +35,9 @@ proc tree_cell {ref} {
     if {[string first dlclkp $ref] >= 0} {
         return gate
     }
+    if {[string first __diode $ref] >= 0} {
+        return diode
+    }
     return sink
 }
 
@@ -77,7 +80,8 @@ foreach clock_port {clk_core HCLK} {
                 if {$slew > $slew_limit} {
                     lappend over [list [get_full_name $pin] $slew]
                 }
-                if {$kind eq "sink" || ($kind eq "gate" && $lib_pin ne "CLK") || ($kind eq "buffer" && $lib_pin ne "A")} {
+                # An antenna diode on a clock net is a pin of the tree but no register
+                if {$kind in {sink diode} || ($kind eq "gate" && $lib_pin ne "CLK") || ($kind eq "buffer" && $lib_pin ne "A")} {
                     if {$kind eq "sink"} {
                         lappend latencies [get_property $pin arrival_max_rise]
                         if {$slew > $sink_limit} {
