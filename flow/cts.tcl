@@ -757,8 +757,8 @@ assign_trunk_rule
 
 # Timing after the tree: constraints again with propagated clocks, setup then hold
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -29,7 +29,10 @@ proc extract_corners {} {
     }
 }
 
+# The port budgets take their reference register when the constraints are read, so they
+# are read again once the wires are extracted
 extract_corners
+read_sdc $::env(SDC_FILE)
 
 # Latency of each register of clk_core at the slow corner, midway between early and late
 proc register_latencies {} {
@@ -40,26 +43,18 @@ proc register_latencies {} {
     return $latency
 }
 
-proc leaf_latency {net latency} {
-    set sum 0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        if {[$iterm isInputSignal] && [dict exists $latency $name]} {
-            set sum [expr {$sum + [dict get $latency $name]}]
-            incr count
-        }
-    }
-    return [expr {$count ? $sum / $count : ""}]
+# The database escapes brackets in names, the timer does not
+proc timer_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
 }
 
 proc report_ports {label registers latency mean} {
     set worst 0.0
     set over 0
     foreach inst $registers {
-        set name "[$inst getName]/CLK"
+        set name "[timer_name $inst]/CLK"
         if {![dict exists $latency $name]} {
-            continue
+            error "eco: no clock latency for $name"
         }
         set offset [expr {[dict get $latency $name] - $mean}]
         if {abs($offset) > abs($worst)} {
@@ -117,8 +112,8 @@ set port_radius [expr {round($eco_port_radius * $dbu)}]
 set moved 0
 foreach inst $port_registers {
     set clock_pin [$inst findITerm CLK]
-    set name "[$inst getName]/CLK"
-    if {![dict exists $latency $name] || ![regexp {^clock_tile_.*_leaf_} [[[[$clock_pin getNet] getFirstOutput] getInst] getName]]} {
+    set name "[timer_name $inst]/CLK"
+    if {![regexp {^clock_tile_.*_leaf_} [[[[$clock_pin getNet] getFirstOutput] getInst] getName]]} {
         continue
     }
     set error [expr {abs([dict get $latency $name] - $mean)}]

@@ -20,6 +20,11 @@ foreach {layer adjustment} $global_route_adjustments {
 layout_hook before_route
 global_route -congestion_report_file $layout_dir/congestion.rpt
 estimate_parasitics -global_routing
+
+# The port budgets take their reference register when the constraints are read: read
+# them again now that the wires are estimated, or hold repair pads the ISP inputs against
+# a register far from the mean
+read_sdc $::env(SDC_FILE)
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
