@@ -69,3 +69,23 @@ corner (hold) unless the row says otherwise.
      - not run
      - 7.595 mm2 die, 1.489 mm2 cells
      - ``signoff_2.rst``
+   * - synth_3
+     - ae0d486
+     - synthesis
+     - -3.79 unbuffered
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 94,569 cells, 4.184 mm2 with macros
+     - RTL freeze
+   * - layout_16 to layout_19
+     - 1270673, then ae0d486
+     - final
+     - +0.038 to -0.031 (own), +0.080 to +0.134 (sign-off)
+     - 0 to -0.145 (own)
+     - +0.084 to +0.088
+     - 0 after routing
+     - 0 router
+     - about 4.68 mm2
+     - ``layout.csv``, ``layout_clock_tree.rst``

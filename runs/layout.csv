@@ -11,3 +11,8 @@ layout_12,94384,"8 x 4 tiles, 4-way join levels, weaker buffers on short branche
 layout_13,94384,"as 12, last branch buffer kept strong",-0.007,-0.007,+0.062,0,5,62.7,1.70,4.18 to 6.75,130,0
 layout_14,94384,"as 13, normal rules inside the tiles, antennas repaired after the last repair",+0.121,0.000,+0.098,0,0,62.8,2.64,4.05 to 6.00,81,0
 layout_15,94384,"as 14, hold margin 0.02 ns in routing repair",+0.060,0.000,+0.088,0,0,62.7,2.09,4.04 to 5.95,81,0
+layout_16,94728,"as 15, port registers moved to leaves near the mean arrival after the tree",+0.038,0.000,+0.088,0,0,62.9,not measured,3.84 to 6.08,55,0
+layout_17,94569,"chains shared by side and row of tiles on own met5 lines and met4 columns, buffers sized to their segment",-0.004,-0.004,+0.085,0,0,62.8,1.90,4.08 to 5.85,64,not kept
+layout_18,94569,"as 17, copies of wide trunk and join buffers, ECO moving port registers on extracted wires (250 um)",-0.031,-0.145,+0.085,0,0,62.7,1.70,3.91 to 5.71,22,11
+layout_19,94569,"as 18, 150 um port radius, ECO giving each port register still off the mean a leaf of its own",-0.025,-0.025,+0.084,0,0,62.6,1.76,3.92 to 5.80,31,0
+layout_20,94569,"as 19, bus port registers measured in the ECO, constraints read again once wires are estimated or extracted",-0.043,-0.182,+0.079,0,0,62.6,1.78,3.87 to 5.68,33,0
