@@ -89,3 +89,13 @@ corner (hold) unless the row says otherwise.
      - 0 router
      - about 4.68 mm2
      - ``layout.csv``, ``layout_clock_tree.rst``
+   * - signoff_3
+     - ef711f8 (layout_19)
+     - whole ``make signoff``
+     - -0.215
+     - -0.465
+     - +0.081
+     - 0 router
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.479 mm2 cells
+     - ``signoff_3.rst``, ``signoff.csv`` (written by ``signoff run --record``)

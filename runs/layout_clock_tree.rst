@@ -134,7 +134,7 @@ Figure                               layout_16    layout_17    layout_18    layo
 sign-off setup, ss (ns)              +0.080       +0.112       +0.134       -0.215       +0.119
 sign-off hold (ns)                   +0.082       +0.081       +0.081       pass         +0.081
 sign-off port skew, ss (ns)          pass         0.620        0.601        0.756        pass
-sign-off slew over 0.75 ns           3 pins       2 pins       0            0            see below
+sign-off slew over 0.75 ns           3 pins       2 pins       0            0            0
 register pins over 150 ps, tt        0            not kept     11 (own),    0            0
                                                                25 (sign-off)
 tree pins over 0.40 ns, ss (own)     55           64           22           31           33
