@@ -16,3 +16,4 @@ layout_17,94569,"chains shared by side and row of tiles on own met5 lines and me
 layout_18,94569,"as 17, copies of wide trunk and join buffers, ECO moving port registers on extracted wires (250 um)",-0.031,-0.145,+0.085,0,0,62.7,1.70,3.91 to 5.71,22,11
 layout_19,94569,"as 18, 150 um port radius, ECO giving each port register still off the mean a leaf of its own",-0.025,-0.025,+0.084,0,0,62.6,1.76,3.92 to 5.80,31,0
 layout_20,94569,"as 19, bus port registers measured in the ECO, constraints read again once wires are estimated or extracted",-0.043,-0.182,+0.079,0,0,62.6,1.78,3.87 to 5.68,33,0
+layout_21,94569,"as 20, tile taps and join buffers with their copies placed where the routes round the macros are shortest, often in the channels beside them (experiment, not kept)",-0.015,-0.015,+0.086,0,0,63.0,2.14,4.16 to 6.56,86,0

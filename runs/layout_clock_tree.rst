@@ -180,3 +180,34 @@ What stays open
   kit's calibre rules, one corner per session. The layout_19 report also counted an
   antenna diode on an HCLK net as a register (0.214 ns at the typical corner); the
   report now counts diodes as tree pins only.
+
+Layout 21: drivers placed round the macros (not kept)
+=====================================================
+
+On layout 20 the worst tree pins sat on nets whose driver and loads lie on both sides of
+a macro: the tap of tile 4_2 stands in the store column's mid-height channel and its
+copies drive join buffers in the gap above bank 1, 640 um away, over about 1,290 um of
+wire, since met4 cannot cross the macro. Layout 21 (flow of commit 04d925e with
+``flow/cts.tcl`` changed, from layout 20's placement) placed each tile's tap, each join
+buffer and each copy where the routes to its loads, counted round the macros, are
+shortest, which was often a channel beside the macro.
+
+The long wire then moved to the net ahead of it: the chain buffer that feeds a tap is
+chosen by the straight distance, so a ``clkbuf_4`` or ``clkbuf_8`` drove the tap and its
+copies, now spread over the channel, and reached 1.68 ns at ss. Insertion grew by up to
+0.9 ns and hold buffers rose over 2% of the cell area, so the change was not kept.
+
+==================================  ===========  ===========
+Figure (own reports)                 layout_20    layout_21
+==================================  ===========  ===========
+tree pins over 0.40 ns, ss           33           86
+worst tree pin slew, ss (ns)         0.466        1.683
+trunk nets off met4 and met5         9 of 101     9 of 100
+clk_core insertion, ss (ns)          3.87-5.68    4.16-6.56
+setup, ss, own extraction (ns)       -0.043       -0.015
+hold buffers (% of cell area)        1.78         2.14
+==================================  ===========  ===========
+
+A split tile needs its sinks on each side of the macro served by their own branch, or one
+more level for every tile; both change the tree's depth or its number of trunks, and
+neither was tried.
