@@ -98,4 +98,24 @@ corner (hold) unless the row says otherwise.
      - 0 router
      - 0 (KLayout), LVS clean
      - 7.595 mm2 die, 1.479 mm2 cells
-     - ``signoff_3.rst``, ``signoff.csv`` (written by ``signoff run --record``)
+     - ``signoff_3.rst``
+   * - layout_21, layout_22
+     - 04d925e with ``flow/cts.tcl`` changed
+     - layout reports; layout_22 also ``--only slack,clocks``
+     - -0.015, +0.105 (sign-off, layout_22)
+     - -0.015, 0
+     - +0.086, +0.080
+     - 0 router
+     - 0 router
+     - about 4.68 mm2
+     - ``layout.csv``, ``layout_clock_tree.rst``, ``layout_22_cts.diff``
+   * - signoff_4
+     - 04d925e (layout_20, rebuilt)
+     - whole ``make signoff``
+     - +0.119
+     - 0
+     - +0.081
+     - 0 router
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.480 mm2 cells
+     - ``signoff_4.rst``, ``signoff.csv`` (written by ``signoff run --record``)

@@ -211,3 +211,34 @@ hold buffers (% of cell area)        1.78         2.14
 A split tile needs its sinks on each side of the macro served by their own branch, or one
 more level for every tile; both change the tree's depth or its number of trunks, and
 neither was tried.
+
+Layout 22: split tiles get a branch of their own (not kept yet)
+===============================================================
+
+Layout 22 (flow of commit 04d925e with ``flow/cts.tcl`` changed, from layout 20's
+placement) cut each tile that a macro splits at the macro's top edge: the sinks above it
+form a region of their own, with its own branch from the root and the same depth as every
+other tile. That gave 49 regions in place of 32, so that no tile net has to go round a
+macro.
+
+==================================  ===========  ===========
+Figure                               layout_20    layout_22
+==================================  ===========  ===========
+tree pins over 0.40 ns, ss (own)     33           17
+worst tree pin slew, ss (ns)         0.466        0.476
+clk_core insertion, ss (ns)          3.87-5.68    4.05-5.43
+trunk nets off met4 and met5         9 of 101     8 of 141
+hold buffers (% of cell area)        1.78         1.71
+sign-off setup, ss (ns)              +0.119       +0.105
+sign-off hold (ns)                   +0.081       +0.080
+sign-off clocks (port skew, slew)    pass         pass
+==================================  ===========  ===========
+
+The sign-off figures of layout 22 come from ``signoff run --only slack,clocks`` on it.
+The pins still over 0.40 ns are on the branch chains of the west tiles, whose nets the
+global router took off their trunk rule ("Disabled NDR (to reduce congestion)", 33
+nets) and then routed on met1 to met3 for up to 680 um. The change halves the slew
+misses, but no whole sign-off run has judged it, so the committed flow keeps the tree of
+layout 20, which sign-off run 4 passed. The next step is to keep those chains on met4
+and met5, where the router now drops them. The change is kept as a patch of the flow in
+``layout_22_cts.diff``.
