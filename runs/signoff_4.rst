@@ -64,9 +64,11 @@ Lines from the equivalence log::
 
 Sign-off's own equivalence and RTL checks passed on the same netlist, but the project's
 proof of the routed netlist did not end, and an undecided proof counts as a failure.
-The routed netlist carries the ECO's leaf buffers and about 5,400 hold buffers. On an
-earlier routed netlist of the same RTL the proof ended equivalent in 59 s; the cause of
-the unpartnered registers was not found in this session.
+The log names the unpartnered registers as clock gates, for example
+``u_ahb.u_config.u_payload.gen_group[0].u_gate.u_cell_copy1``: they are the copies of
+clock gates that placement makes for each compact group of a gate's registers, which
+the RTL does not have. The proof's configuration does not yet map a gate's copies onto
+their original, and was not changed in this session.
 
 Not checked or weak
 -------------------
