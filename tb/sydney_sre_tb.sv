@@ -49,6 +49,14 @@ module sydney_sre_tb;
     localparam int SOLVER_CYCLES = 20000;
     localparam int WORKLOAD_BLANKING = TAIL_LINES * LINE_PERIOD + SOLVER_CYCLES;
     localparam int BUILD_WAIT = 2500;
+
+    // Pass 0 of output row 4 starts 57 cycles after the line sync of input row 9. The frame sent right
+    // behind a frame cut here starts in the core 4 cycles after the cut, at pass time 751: the last
+    // pixel of strip 46, after the burst itself has ended. The cut stays clear of the burst, because a
+    // frame start inside it stretches the burst to 753 pixels, and one before it starts the burst on
+    // an empty remap front end.
+    localparam int ABANDON_CUT = 804;
+
     localparam int CORE_RESET_HCLK = 3;
     localparam int BUS_RESET_HCLK = 2;
     localparam real DRIVE_DELAY = 1.0;
@@ -133,6 +141,7 @@ module sydney_sre_tb;
         int rows;
         int rows_sent;
         int blank_rows;
+        int cut_cycle;
         int line_period;
         int gap_mode;
         bit expect_accept;
@@ -153,6 +162,7 @@ module sydney_sre_tb;
             rows = frame_rows;
             rows_sent = sent_rows;
             blank_rows = 0;
+            cut_cycle = 0;
             line_period = LINE_PERIOD;
             gap_mode = GAPS_NONE;
             expect_accept = 1'b1;
@@ -994,6 +1004,7 @@ module sydney_sre_tb;
     initial begin
         frame_record f;
         int sent;
+        int line_end;
         bit valid;
 
         isp_sent = 0;
@@ -1017,7 +1028,11 @@ module sydney_sre_tb;
                     end
                 end
                 sent = 0;
-                for (int c = 1; c < f.line_period; c++) begin
+                line_end = f.line_period;
+                if (f.cut_cycle > 0 && y == f.rows_sent + f.blank_rows - 1) begin
+                    line_end = f.cut_cycle;
+                end
+                for (int c = 1; c < line_end; c++) begin
                     core_edge();
                     isp_lsync = 1'b0;
                     isp_fsync = 1'b0;
@@ -1034,6 +1049,14 @@ module sydney_sre_tb;
                         sent++;
                     end
                 end
+            end
+
+            // a cut frame ends in a frame start of its own, which abandons it and is dropped
+            if (f.cut_cycle > 0) begin
+                core_edge();
+                isp_fsync = 1'b1;
+                isp_lsync = 1'b1;
+                isp_valid = 1'b0;
             end
             core_edge();
             isp_idle();
@@ -1424,11 +1447,14 @@ module sydney_sre_tb;
         end
     endfunction
 
-    // Sustained frames at the shortest line period, calibrating toward a known right-camera error
+    // Sustained frames at the shortest line period, calibrating toward a known right-camera error,
+    // after a sensor restart
     task automatic test_workload();
         settings_t s;
         scene_t scene;
         frame_record frames[3];
+        frame_record abandoned;
+        longint expected;
         angles_t reported;
         real pct;
         int deviation;
@@ -1449,6 +1475,14 @@ module sydney_sre_tb;
             frames[n] = make_frame(scene, s, ROWS);
         end
 
+        // a sensor restart before the stream: a frame cut in row 9, while the passes of its output
+        // row 4 run, and the first frame accepted within pass 0
+        frame_number++;
+        abandoned = new(frame_number, ROWS, 10);
+        abandoned.source_left = frames[0].source_left;
+        abandoned.source_right = frames[0].source_right;
+        abandoned.cut_cycle = ABANDON_CUT;
+
         // the first frame runs on identity homographies, so the model sees the planted strip as sent
         plant_near_tie(frames[0], 7, 10);
         near_tie.delete();
@@ -1459,6 +1493,10 @@ module sydney_sre_tb;
         end
         fork
             begin
+                fork
+                    send_frame(abandoned);
+                join_none
+                wait (isp_queue.size() != 0);
                 for (int n = 0; n < 3; n++) begin
                     send_frame(frames[n]);
                     if (n < 2) begin
@@ -1472,6 +1510,21 @@ module sydney_sre_tb;
                 end
             end
         join
+
+        // the abandoned frame keeps the bursts that its line syncs started, rows 0 to 4
+        if (abandoned.rows_seen != 5) begin
+            fail($sformatf("workload: the abandoned frame gave %0d rows, expected 5", abandoned.rows_seen));
+        end
+        for (int y = 0; y < 5 && y < abandoned.row_cycle.size(); y++) begin
+            expected = abandoned.lsync_cycle[y + 5] + RECT_DELAY;
+            if (abandoned.row_cycle[y] != expected) begin
+                fail($sformatf("workload: abandoned frame row %0d started at cycle %0d, expected %0d", y, abandoned.row_cycle[y], expected));
+            end
+        end
+        if (frames[0].fsync_cycle != abandoned.lsync_cycle[9] + ABANDON_CUT + 2) begin
+            fail($sformatf("workload: the first frame starts %0d cycles after the cut row, not %0d", frames[0].fsync_cycle - abandoned.lsync_cycle[9], ABANDON_CUT + 2));
+        end
+
         for (int n = 0; n < 3; n++) begin
             check_frame(frames[n], "workload");
         end
