@@ -119,3 +119,13 @@ corner (hold) unless the row says otherwise.
      - 0 (KLayout), LVS clean
      - 7.595 mm2 die, 1.480 mm2 cells
      - ``signoff_4.rst``, ``signoff.csv`` (written by ``signoff run --record``)
+   * - bench_b2cf8b4
+     - b2cf8b4 (bench only)
+     - ``--only bench,coverage,mutants`` on the RTL; ``--only bench,gatesim,goals`` on run 4's netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - workload 178,193 cycles
+     - mutants 27 of 30 and 18 of 20; bench, gatesim and goals pass
