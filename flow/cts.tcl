@@ -47,6 +47,16 @@ set clock_net [[$block findBTerm clk_core] getNet]
 set core [$block getCoreArea]
 set tile_width [expr {([$core xMax] - [$core xMin]) / $clock_tiles_x}]
 set tile_height [expr {([$core yMax] - [$core yMin]) / $clock_tiles_y}]
+# A macro whose top edge lies inside a tile splits it: the sinks above that edge form a
+# region of their own (suffix b, or c above a second macro). With one region, the tile's
+# nets went round the macro, since met4 cannot cross it, at twice their length.
+set split_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend split_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 set regions {}
 foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -55,7 +65,15 @@ foreach iterm [$clock_net getITerms] {
     lassign [[$iterm getInst] getLocation] x y
     set column [expr {min($clock_tiles_x - 1, int(($x - [$core xMin]) / $tile_width))}]
     set row [expr {min($clock_tiles_y - 1, int(($y - [$core yMin]) / $tile_height))}]
-    set region tile_${column}_$row
+    set tile_bottom [expr {[$core yMin] + $row * $tile_height}]
+    set band 0
+    foreach box $split_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && $by1 < $y && $by1 > $tile_bottom} {
+            incr band
+        }
+    }
+    set region tile_${column}_$row[lindex {{} b c d} $band]
     if {![info exists members($region)]} {
         set members($region) {}
         lappend regions $region
@@ -276,7 +294,7 @@ foreach region $regions {
 set branch_groups {}
 dict for {region target} $branch_targets {
     lassign $target tx ty
-    regexp {^tile_[0-9]+_([0-9]+)$} $region -> row
+    regexp {^tile_[0-9]+_([0-9]+)[a-z]?$} $region -> row
     dict lappend branch_groups [expr {$tx < $hub_x ? "west" : "east"}]_$row $region
 }
 

@@ -108,7 +108,7 @@ corner (hold) unless the row says otherwise.
      - 0 router
      - 0 router
      - about 4.68 mm2
-     - ``layout.csv``, ``layout_clock_tree.rst``, ``layout_22_cts.diff``
+     - ``layout.csv``, ``layout_clock_tree.rst``
    * - signoff_4
      - 04d925e (layout_20, rebuilt)
      - whole ``make signoff``

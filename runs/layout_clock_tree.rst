@@ -212,8 +212,8 @@ A split tile needs its sinks on each side of the macro served by their own branc
 more level for every tile; both change the tree's depth or its number of trunks, and
 neither was tried.
 
-Layout 22: split tiles get a branch of their own (not kept yet)
-===============================================================
+Layout 22: split tiles get a branch of their own
+================================================
 
 Layout 22 (flow of commit 04d925e with ``flow/cts.tcl`` changed, from layout 20's
 placement) cut each tile that a macro splits at the macro's top edge: the sinks above it
@@ -238,7 +238,16 @@ The sign-off figures of layout 22 come from ``signoff run --only slack,clocks`` 
 The pins still over 0.40 ns are on the branch chains of the west tiles, whose nets the
 global router took off their trunk rule ("Disabled NDR (to reduce congestion)", 33
 nets) and then routed on met1 to met3 for up to 680 um. The change halves the slew
-misses, but no whole sign-off run has judged it, so the committed flow keeps the tree of
-layout 20, which sign-off run 4 passed. The next step is to keep those chains on met4
-and met5, where the router now drops them. The change is kept as a patch of the flow in
-``layout_22_cts.diff``.
+misses. It was first kept as a patch of the flow, and the flow took it over for sign-off
+run 5, which judges it whole (its record names the commit).
+
+A probe of the global route of layout 22 (the route stage's first global route, read from
+its placed tree) found the reason the west chains leave met4 and met5: their horizontal
+legs got no met5 guides at all. A met5 strap pair repeats every 27.2 um with 12 um between
+the straps, so a trunk at double width and double spacing fills all of a gap, and a
+gcell 6.9 um high holds less than that; where two chains or signal wires want the same
+gap, the router drops the rule (33 nets) or takes the leg to met3 and met1. Giving the
+trunk nets a length cap (their routing priority) ended the dropped rules but still gave
+their horizontal legs no met5, and raised the overflowing gcell edges from 181 to 986;
+taking the met4 and met5 adjustments to zero gave one of the seven chains probed a met5
+leg and raised them to 756. Neither was kept.
