@@ -378,6 +378,9 @@ dict for {key group} $branch_groups {
 # Groups of nodes ({iterm x y}), split at the median of the longer side until each has
 # at most count members spread over at most span (half perimeter)
 proc cluster {nodes count span} {
+    if {[llength $nodes] == 0} {
+        return {}
+    }
     set xs {}
     set ys {}
     foreach node $nodes {
