@@ -50,3 +50,4 @@ report_worst_slack -min
 report_tns -min
 write_db $layout_dir/routed.odb
 write_def $layout_dir/routed.def
+write_verilog $layout_dir/routed.v
