@@ -2,7 +2,7 @@
 # eqcheck refuses paths through the build link and inputs in its own folder,
 # so it runs in the real folder with its inputs one level below.
 
-EQUIV_NETLIST ?= $(lastword $(SYNTH_NETLIST) $(wildcard $(BUILD)/layout/final.v))
+EQUIV_NETLIST ?= $(lastword $(SYNTH_NETLIST) $(wildcard $(BUILD)/layout/routed.v $(BUILD)/layout/final.v))
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_LIBS = $(realpath $(GRADE_VIEWS)) $(realpath $(VIEWS)/grade/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib)
 
