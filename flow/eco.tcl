@@ -225,3 +225,4 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 write_db $layout_dir/eco.odb
+write_def $layout_dir/eco.def
