@@ -17,4 +17,5 @@ layout_18,94569,"as 17, copies of wide trunk and join buffers, ECO moving port r
 layout_19,94569,"as 18, 150 um port radius, ECO giving each port register still off the mean a leaf of its own",-0.025,-0.025,+0.084,0,0,62.6,1.76,3.92 to 5.80,31,0
 layout_20,94569,"as 19, bus port registers measured in the ECO, constraints read again once wires are estimated or extracted",-0.043,-0.182,+0.079,0,0,62.6,1.78,3.87 to 5.68,33,0
 layout_21,94569,"as 20, tile taps and join buffers with their copies placed where the routes round the macros are shortest, often in the channels beside them (experiment, not kept)",-0.015,-0.015,+0.086,0,0,63.0,2.14,4.16 to 6.56,86,0
-layout_22,94569,"as 20, a tile that a macro splits gives the sinks above the macro a region and branch of their own (49 regions in place of 32; experiment, not kept)",-0.100,-0.202,+0.083,0,0,62.6,1.71,4.05 to 5.43,17,0
+layout_22,94569,"as 20, a tile that a macro splits gives the sinks above the macro a region and branch of their own (49 regions in place of 32; kept from commit a76e775)",-0.100,-0.202,+0.083,0,0,62.6,1.71,4.05 to 5.43,17,0
+layout_23,94569,"as 22, met5 power straps at twice the pitch (54.4 um) so that a gap holds two double-width trunks (experiment, not kept)",-0.126,-0.698,+0.018,0,0,62.7,1.56,4.13 to 5.52,17,0
