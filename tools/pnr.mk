@@ -16,6 +16,7 @@ SKY130HD := $(FLOW_HOME)/platforms/sky130hd
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 layout_env = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=tools/pnr_hooks \
+	ANTENNA_PINS=$(LAYOUT_DIR)/antenna_pins.txt \
 	NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
 	SRAM_LEF=$(LAYOUT_VIEWS)/runtime/$(SRAM_NAME).lef \
 	SRAM_LIB=$(LAYOUT_VIEWS)/runtime/$(SRAM_NAME)_TT_1p8V_25C.lib \
@@ -36,7 +37,17 @@ $(eval $(call layout_stage,place,placed,$(LAYOUT_DIR)/floorplan.odb,flow/scan.tc
 $(eval $(call layout_stage,cts,cts,$(LAYOUT_DIR)/placed.odb,flow/clock_ports.tcl))
 $(eval $(call layout_stage,route,routed,$(LAYOUT_DIR)/cts.odb,))
 $(eval $(call layout_stage,eco,eco,$(LAYOUT_DIR)/routed.odb,flow/clock_ports.tcl))
-$(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/eco.odb,))
+$(eval $(call layout_stage,antenna,antenna,$(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/antenna_pins.txt,))
+$(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/antenna.odb,))
+
+# The router's antenna check passed a fault that OpenROAD's finds, so OpenROAD lists the
+# failing pins of the ECO's layout for the antenna stage
+$(LAYOUT_DIR)/antenna_pins.txt: $(LAYOUT_DIR)/eco.odb scripts/antenna_pins.tcl
+	LAYOUT_DEF=$(LAYOUT_DIR)/eco.def SRAM_LEF=$(LAYOUT_VIEWS)/runtime/$(SRAM_NAME).lef \
+		REPORT=$(LAYOUT_DIR)/antenna_check.rpt PINS=$@ \
+		$(OPENROAD) -no_init -exit scripts/antenna_pins.tcl > $(LAYOUT_DIR)/antenna_check.log 2>&1 || \
+		{ tail -20 $(LAYOUT_DIR)/antenna_check.log; rm -f $@; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/antenna_check.log
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb scripts/merge_gds.py
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd layout_def=$(LAYOUT_DIR)/final.def -rd out=$@ \
@@ -48,12 +59,13 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb scripts/merge_gds.py
 # Pictures of the last stage built, and of the floorplan
 PICTURE_DEF = $(lastword $(wildcard $(addprefix $(LAYOUT_DIR)/,floorplan.def placed.def cts.def routed.def final.def)))
 
-.PHONY: floorplan place cts route eco final layout picture layout-reports check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts route eco antenna final layout picture layout-reports check-floorplan check-floorplan-bad
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/placed.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/routed.odb
 eco: $(LAYOUT_DIR)/eco.odb
+antenna: $(LAYOUT_DIR)/antenna.odb
 final: $(LAYOUT_DIR)/final.odb
 layout: $(LAYOUT_DIR)/final.gds
 
