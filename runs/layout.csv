@@ -19,3 +19,4 @@ layout_20,94569,"as 19, bus port registers measured in the ECO, constraints read
 layout_21,94569,"as 20, tile taps and join buffers with their copies placed where the routes round the macros are shortest, often in the channels beside them (experiment, not kept)",-0.015,-0.015,+0.086,0,0,63.0,2.14,4.16 to 6.56,86,0
 layout_22,94569,"as 20, a tile that a macro splits gives the sinks above the macro a region and branch of their own (49 regions in place of 32; kept from commit a76e775)",-0.100,-0.202,+0.083,0,0,62.6,1.71,4.05 to 5.43,17,0
 layout_23,94569,"as 22, met5 power straps at twice the pitch (54.4 um) so that a gap holds two double-width trunks (experiment, not kept)",-0.126,-0.698,+0.018,0,0,62.7,1.56,4.13 to 5.52,17,0
+layout_24,94569,"as 22, the tile's last branch buffer drives up to 16 join or middle buffers (one join level in place of two; experiment, not kept)",-0.087,-0.206,+0.088,0,0,62.5,1.40,3.85 to 5.25,43,0

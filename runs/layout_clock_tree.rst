@@ -251,3 +251,31 @@ trunk nets a length cap (their routing priority) ended the dropped rules but sti
 their horizontal legs no met5, and raised the overflowing gcell edges from 181 to 986;
 taking the met4 and met5 adjustments to zero gave one of the seven chains probed a met5
 leg and raised them to 756. Neither was kept.
+
+Layouts 23 and 24: a sparser met5 grid and one join level fewer (not kept)
+=========================================================================
+
+Both start from the flow of commit dbed92e, which holds layout 22's tree. Layout 23 set
+the met5 straps at twice the pitch (54.4 um), so that each gap between straps holds two
+double-width trunks. Layout 24 kept the grid and let a tile's last branch buffer drive up
+to 16 join or middle buffers, which removed one of the two join levels in every tile.
+
+==================================  ===========  ===========  ===========
+Figure (own reports)                 layout_22    layout_23    layout_24
+==================================  ===========  ===========  ===========
+tree pins over 0.40 ns, ss           17           17           43
+worst tree pin slew, ss (ns)         0.476        0.472        0.480
+clk_core insertion, ss (ns)          4.05-5.43    4.13-5.52    3.85-5.25
+trunk nets off met4 and met5         8 of 141     7 of 141     9 of 140
+setup, ss, own extraction (ns)       -0.100       -0.126       -0.087
+hold, ff, own extraction (ns)        +0.083       +0.018       +0.088
+hold buffers (% of cell area)        1.71         1.56         1.40
+==================================  ===========  ===========  ===========
+
+The sparser grid gave the global router no more met5 for the trunks: it dropped the
+trunk rule on 108 nets in place of 33, and the slew misses stayed at 17. One join level
+fewer saved only 0.2 to 0.3 ns of insertion, because each tap net then carries up to 16
+loads over the tile, and it broke the slew limit at 43 pins. Neither was kept. Reaching
+4.0 ns at ss needs about three levels fewer on the slowest tiles (a level costs 0.45 to
+0.55 ns with aging), which the present plan of a root in the store column's channel and
+chains round the macros does not give.
