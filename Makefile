@@ -18,6 +18,10 @@ CORE_PERIOD := $(call design_list,[str(d["clocks"][0]["period_ns"])])
 
 VIEWS := $(BUILD)/views
 GRADE_VIEWS := $(VIEWS)/grade/sky130_fd_sc_hd__ss_100C_1v60.lib
+VIEW_FILES := $(addprefix $(VIEWS)/grade/,sky130_fd_sc_hd__tt_025C_1v80.lib sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib) \
+	$(addprefix $(VIEWS)/runtime/,sky130_sram_2kbyte_1rw1r_32x512_8.lef sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib)
+VIEWS_STAMP := $(VIEWS)/views.inputs
 SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 # Checks that the layout adds to make signoff (tools/pnr.mk may append targets)
@@ -26,16 +30,36 @@ SIGNOFF_CHECKS ?=
 # Options for the sign-off command in make signoff, such as --record for a whole run
 SIGNOFF_FLAGS ?=
 
-.PHONY: all views synth bench sim equiv early signoff ci check-tools
+.PHONY: all views synth bench sim equiv early signoff ci check-tools FORCE
 all: synth
+
+# Stage stamps
+# A stage depends on a stamp of its inputs in place of the inputs, so that it is redone
+# when their content or its settings change and not when only their dates do. The stamp
+# is checked on every run and rewritten only when it differs. Its recipe runs under -n
+# and -q as well, so that these show what make would redo.
+STAMP := scripts/stamp.sh
+stamp_dry_run = $(if $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS))),--dry-run)
+
+# Arguments: stamp, output of the stage, settings, inputs (FILE, or FILE:STAMP for a
+# file that another stage writes)
+define stage_stamp
+$(1): $(foreach input,$(4),$(firstword $(subst :, ,$(input)))) FORCE
+	+@$(STAMP) $$(stamp_dry_run) --output $(2) $$@ '$(subst ','\'',$(strip $(3)))' $(4)
+endef
 
 include $(sort $(wildcard tools/*.mk))
 
 # Grade views
 views: $(GRADE_VIEWS)
 
-$(GRADE_VIEWS): scripts/grade_views.tcl
+$(eval $(call stage_stamp,$(VIEWS_STAMP),$(GRADE_VIEWS),VIEWS=$(VIEWS) PDK_ROOT=$(PDK_ROOT),scripts/grade_views.tcl))
+
+$(GRADE_VIEWS): $(VIEWS_STAMP)
 	tclsh scripts/grade_views.tcl $(VIEWS) views/grade_diff.txt
+
+# The script writes every view in one run
+$(VIEW_FILES): $(GRADE_VIEWS) ;
 
 # Testbench in Verilator, as sign-off runs it
 BENCH_DIR := $(BUILD)/bench
