@@ -14,45 +14,77 @@ OPENROAD ?= openroad
 SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
 SKY130HD := $(FLOW_HOME)/platforms/sky130hd
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+LAYOUT_HOOKS := tools/pnr_hooks
 
-layout_env = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=tools/pnr_hooks \
+SRAM_LEF := $(LAYOUT_VIEWS)/runtime/$(SRAM_NAME).lef
+SRAM_LIB := $(LAYOUT_VIEWS)/runtime/$(SRAM_NAME)_TT_1p8V_25C.lib
+SLOW_LIB := $(LAYOUT_VIEWS)/grade/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(LAYOUT_VIEWS)/grade/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+layout_env = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	ANTENNA_PINS=$(LAYOUT_DIR)/antenna_pins.txt \
 	NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
-	SRAM_LEF=$(LAYOUT_VIEWS)/runtime/$(SRAM_NAME).lef \
-	SRAM_LIB=$(LAYOUT_VIEWS)/runtime/$(SRAM_NAME)_TT_1p8V_25C.lib \
-	SLOW_LIB=$(LAYOUT_VIEWS)/grade/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	FAST_LIB=$(LAYOUT_VIEWS)/grade/sky130_fd_sc_hd__ff_n40C_1v95.lib
+	SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB)
 
-# Each stage reads the last one's database and writes its own, with a log beside it
+# Inputs of every stage
+# The hooks are those that the stage's flow files call.
+layout_flow = $(foreach name,$(1) settings corners $(2),flow/$(name).tcl)
+layout_hooks = $(wildcard $(foreach point,$(sort $(shell sed -n 's/^\s*layout_hook \([a-z_]\+\).*/\1/p' $(1))),$(LAYOUT_HOOKS)/$(point).tcl))
+layout_inputs = $(call layout_flow,$(1),$(2)) $(call layout_hooks,$(call layout_flow,$(1),$(2))) \
+	$(LAYOUT_SDC) constraints/common.sdc $(addsuffix :$(VIEWS_STAMP),$(SRAM_LIB) $(SLOW_LIB) $(FAST_LIB))
+
+# Database of a stage, with the stamp of the stage that writes it
+layout_db = $(LAYOUT_DIR)/$(2).odb:$(LAYOUT_DIR)/$(1).inputs
+
+# Each stage reads the last one's database and writes its own, with a log beside it.
+# Arguments: stage, database, inputs from other stages, flow files of its own
 define layout_stage
-$(LAYOUT_DIR)/$(2).odb: $(3) flow/$(1).tcl flow/settings.tcl flow/corners.tcl $(wildcard tools/pnr_hooks/*.tcl) $(4)
+$(call stage_stamp,$(LAYOUT_DIR)/$(1).inputs,$(LAYOUT_DIR)/$(2).odb,\
+	$(layout_env) $(PNR) -exit flow/$(1).tcl FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT),\
+	$(call layout_inputs,$(1),$(4)) $(3))
+
+$(LAYOUT_DIR)/$(2).odb: $(LAYOUT_DIR)/$(1).inputs
 	@mkdir -p $(LAYOUT_DIR)
 	$(layout_env) $(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || \
 		{ tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }
 	@grep -E "^(worst slack|tns|Design area)" $(LAYOUT_DIR)/$(1).log || true
 endef
 
-$(eval $(call layout_stage,floorplan,floorplan,$(LAYOUT_NETLIST) $(LAYOUT_SDC),flow/scan.tcl flow/pdn.tcl))
-$(eval $(call layout_stage,place,placed,$(LAYOUT_DIR)/floorplan.odb,flow/scan.tcl))
-$(eval $(call layout_stage,cts,cts,$(LAYOUT_DIR)/placed.odb,flow/clock_ports.tcl))
-$(eval $(call layout_stage,route,routed,$(LAYOUT_DIR)/cts.odb,))
-$(eval $(call layout_stage,eco,eco,$(LAYOUT_DIR)/routed.odb,flow/clock_ports.tcl))
-$(eval $(call layout_stage,antenna,antenna,$(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/antenna_pins.txt,))
-$(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/antenna.odb,))
+$(eval $(call layout_stage,floorplan,floorplan,$(LAYOUT_NETLIST):$(BUILD)/synth.inputs $(SRAM_LEF):$(VIEWS_STAMP),scan pdn))
+$(eval $(call layout_stage,place,placed,$(call layout_db,floorplan,floorplan),scan))
+$(eval $(call layout_stage,cts,cts,$(call layout_db,place,placed),clock_ports))
+$(eval $(call layout_stage,route,routed,$(call layout_db,cts,cts),))
+$(eval $(call layout_stage,eco,eco,$(call layout_db,route,routed),clock_ports))
+$(eval $(call layout_stage,antenna,antenna,$(call layout_db,eco,eco) \
+	$(LAYOUT_DIR)/antenna_pins.txt:$(LAYOUT_DIR)/antenna_check.inputs,))
+$(eval $(call layout_stage,final,final,$(call layout_db,antenna,antenna),))
+
+$(LAYOUT_DIR)/eco.def: $(LAYOUT_DIR)/eco.odb ;
 
 # The router's antenna check passed a fault that OpenROAD's finds, so OpenROAD lists the
 # failing pins of the ECO's layout for the antenna stage
-$(LAYOUT_DIR)/antenna_pins.txt: $(LAYOUT_DIR)/eco.odb scripts/antenna_pins.tcl
-	LAYOUT_DEF=$(LAYOUT_DIR)/eco.def SRAM_LEF=$(LAYOUT_VIEWS)/runtime/$(SRAM_NAME).lef \
+$(eval $(call stage_stamp,$(LAYOUT_DIR)/antenna_check.inputs,$(LAYOUT_DIR)/antenna_pins.txt,\
+	OPENROAD=$(OPENROAD) FLOW_HOME=$(FLOW_HOME),\
+	scripts/antenna_pins.tcl $(SRAM_LEF):$(VIEWS_STAMP) $(LAYOUT_DIR)/eco.def:$(LAYOUT_DIR)/eco.inputs))
+
+$(LAYOUT_DIR)/antenna_pins.txt: $(LAYOUT_DIR)/antenna_check.inputs
+	LAYOUT_DEF=$(LAYOUT_DIR)/eco.def SRAM_LEF=$(SRAM_LEF) \
 		REPORT=$(LAYOUT_DIR)/antenna_check.rpt PINS=$@ \
 		$(OPENROAD) -no_init -exit scripts/antenna_pins.tcl > $(LAYOUT_DIR)/antenna_check.log 2>&1 || \
 		{ tail -20 $(LAYOUT_DIR)/antenna_check.log; rm -f $@; exit 1; }
 	@tail -1 $(LAYOUT_DIR)/antenna_check.log
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb scripts/merge_gds.py
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.odb ;
+
+# GDS merge
+$(eval $(call stage_stamp,$(LAYOUT_DIR)/gds.inputs,$(LAYOUT_DIR)/final.gds,\
+	KLAYOUT=$(KLAYOUT) SKY130HD=$(SKY130HD) SRAM_KIT=$(SRAM_KIT),\
+	scripts/merge_gds.py $(SRAM_LEF):$(VIEWS_STAMP) $(LAYOUT_DIR)/final.def:$(LAYOUT_DIR)/final.inputs))
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.inputs
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd layout_def=$(LAYOUT_DIR)/final.def -rd out=$@ \
 		-rd lyt=$(SKY130HD)/sky130hd.lyt \
-		-rd lefs="$(SKY130HD)/lef/sky130_fd_sc_hd.tlef $(SKY130HD)/lef/sky130_fd_sc_hd_merged.lef $(LAYOUT_VIEWS)/runtime/$(SRAM_NAME).lef" \
+		-rd lefs="$(SKY130HD)/lef/sky130_fd_sc_hd.tlef $(SKY130HD)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)" \
 		-rd gds="$(SKY130HD)/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM_NAME).gds" \
 		> $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 
@@ -92,30 +124,48 @@ RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 clock_corner_slow = sky130_fd_sc_hd__ss_100C_1v60.lib max 0.40 -
 clock_corner_typical = sky130_fd_sc_hd__tt_025C_1v80.lib nom - 0.15
 clock_corner_fast = sky130_fd_sc_hd__ff_n40C_1v95.lib min - -
-CLOCK_REPORTS = $(foreach corner,slow typical fast,$(foreach mode,func shift,$(LAYOUT_DIR)/reports/clock_$(corner)_$(mode).rpt))
+REPORT_CASES := $(foreach corner,slow typical fast,$(foreach mode,func shift,$(corner)_$(mode)))
+CLOCK_REPORTS = $(REPORT_CASES:%=$(LAYOUT_DIR)/reports/clock_%.rpt)
 
-$(LAYOUT_DIR)/reports/clock_%.rpt: $(LAYOUT_DIR)/final.odb scripts/report_clock_tree.tcl
+# Settings of a report, by case (corner_mode)
+report_env = $(let corner mode,$(subst _, ,$(1)),SDC_FILE=constraints/$(mode).sdc CORNER_NAME=$(corner) MODE_NAME=$(mode) \
+	CORNER_LIBS="$(LAYOUT_VIEWS)/grade/$(word 1,$(clock_corner_$(corner))) $(SRAM_LIB)")
+clock_report_env = $(call report_env,$(1)) $(let corner mode,$(subst _, ,$(1)),\
+	RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(word 2,$(clock_corner_$(corner))).calibre \
+	SLEW_LIMIT=$(filter-out -,$(word 3,$(clock_corner_$(corner)))) \
+	SINK_SLEW_LIMIT=$(filter-out -,$(word 4,$(clock_corner_$(corner)))) \
+	INSERTION_LIMIT=$(if $(filter slow,$(corner)),4.0))
+report_inputs = $(let corner mode,$(subst _, ,$(1)),constraints/$(mode).sdc constraints/common.sdc \
+	$(addsuffix :$(VIEWS_STAMP),$(LAYOUT_VIEWS)/grade/$(word 1,$(clock_corner_$(corner))) $(SRAM_LIB)) \
+	$(LAYOUT_DIR)/final.odb:$(LAYOUT_DIR)/final.inputs)
+
+# Stamps of the reports
+define report_stamps
+$(call stage_stamp,$(LAYOUT_DIR)/reports/clock_$(1).inputs,$(LAYOUT_DIR)/reports/clock_$(1).rpt,\
+	$(call clock_report_env,$(1)) $(PNR) FLOW_HOME=$(FLOW_HOME),\
+	scripts/report_clock_tree.tcl $(call report_inputs,$(1)))
+
+$(call stage_stamp,$(LAYOUT_DIR)/reports/timing_$(1).inputs,$(LAYOUT_DIR)/reports/timing_$(1).rpt,\
+	$(call report_env,$(1)) $(PNR),\
+	scripts/report_timing.tcl $(call report_inputs,$(1)) \
+	$(LAYOUT_DIR)/reports/clock_$(1).spef:$(LAYOUT_DIR)/reports/clock_$(1).inputs)
+endef
+
+$(foreach case,$(REPORT_CASES),$(eval $(call report_stamps,$(case))))
+
+$(LAYOUT_DIR)/reports/clock_%.rpt: $(LAYOUT_DIR)/reports/clock_%.inputs
 	@mkdir -p $(LAYOUT_DIR)/reports
-	$(eval corner := $(word 1,$(subst _, ,$*)))
-	$(eval mode := $(word 2,$(subst _, ,$*)))
-	LAYOUT_DB=$< SDC_FILE=constraints/$(mode).sdc REPORT=$@ CORNER_NAME=$(corner) MODE_NAME=$(mode) \
-		CORNER_LIBS="$(LAYOUT_VIEWS)/grade/$(word 1,$(clock_corner_$(corner))) $(LAYOUT_VIEWS)/runtime/$(SRAM_NAME)_TT_1p8V_25C.lib" \
-		RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(word 2,$(clock_corner_$(corner))).calibre \
-		SLEW_LIMIT=$(filter-out -,$(word 3,$(clock_corner_$(corner)))) \
-		SINK_SLEW_LIMIT=$(filter-out -,$(word 4,$(clock_corner_$(corner)))) \
-		INSERTION_LIMIT=$(if $(filter slow,$(corner)),4.0) \
+	LAYOUT_DB=$(LAYOUT_DIR)/final.odb REPORT=$@ $(call clock_report_env,$*) \
 		$(PNR) -exit scripts/report_clock_tree.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@grep -v "^    " $@
 
 # Timing from the parasitics that the clock report of the same corner extracted
 TIMING_REPORTS = $(subst /clock_,/timing_,$(CLOCK_REPORTS))
 
-$(LAYOUT_DIR)/reports/timing_%.rpt: $(LAYOUT_DIR)/reports/clock_%.rpt scripts/report_timing.tcl
-	$(eval corner := $(word 1,$(subst _, ,$*)))
-	$(eval mode := $(word 2,$(subst _, ,$*)))
-	LAYOUT_DB=$(LAYOUT_DIR)/final.odb SDC_FILE=constraints/$(mode).sdc SPEF=$(LAYOUT_DIR)/reports/clock_$*.spef \
-		REPORT=$@ CORNER_NAME=$(corner) MODE_NAME=$(mode) \
-		CORNER_LIBS="$(LAYOUT_VIEWS)/grade/$(word 1,$(clock_corner_$(corner))) $(LAYOUT_VIEWS)/runtime/$(SRAM_NAME)_TT_1p8V_25C.lib" \
+$(LAYOUT_DIR)/reports/clock_%.spef: $(LAYOUT_DIR)/reports/clock_%.rpt ;
+
+$(LAYOUT_DIR)/reports/timing_%.rpt: $(LAYOUT_DIR)/reports/timing_%.inputs
+	LAYOUT_DB=$(LAYOUT_DIR)/final.odb SPEF=$(LAYOUT_DIR)/reports/clock_$*.spef REPORT=$@ $(call report_env,$*) \
 		$(PNR) -exit scripts/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@head -4 $@
 
