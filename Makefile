@@ -22,7 +22,6 @@ VIEW_FILES := $(addprefix $(VIEWS)/grade/,sky130_fd_sc_hd__tt_025C_1v80.lib sky1
 	sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib) \
 	$(addprefix $(VIEWS)/runtime/,sky130_sram_2kbyte_1rw1r_32x512_8.lef sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib)
 VIEWS_STAMP := $(VIEWS)/views.inputs
-SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 # Checks that the layout adds to make signoff (tools/pnr.mk may append targets)
 SIGNOFF_CHECKS ?=
