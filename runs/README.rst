@@ -129,3 +129,33 @@ corner (hold) unless the row says otherwise.
      - n/a
      - workload 178,193 cycles
      - mutants 27 of 30 and 18 of 20; bench, gatesim and goals pass
+   * - layout_23, layout_24
+     - dbed92e with the met5 pitch or the join levels changed
+     - layout reports
+     - -0.126, -0.087 (own extraction)
+     - -0.698, -0.206
+     - +0.018, +0.088
+     - 0 router
+     - 0 router
+     - about 4.68 mm2
+     - ``layout.csv``, ``layout_clock_tree.rst`` (not kept)
+   * - signoff_5
+     - dbed92e (layout_22 tree)
+     - whole ``make signoff``, stopped after the antenna check failed
+     - pass (slack check)
+     - n/a
+     - pass (slack check)
+     - 0 router
+     - not finished
+     - n/a
+     - ``signoff_5.rst``
+   * - signoff_6
+     - af17031 (layout_22 tree, antenna stage)
+     - whole ``make signoff``
+     - +0.100
+     - 0
+     - +0.080
+     - 0 router
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.477 mm2 cells
+     - ``signoff_6.rst``, ``signoff.csv`` (written by ``signoff run --record``)
