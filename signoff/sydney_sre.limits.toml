@@ -96,3 +96,10 @@ min = 100.0
 [[goal]]
 figure = "bench_rect_pixels_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 1.6:1 at 56% starting utilization,
+# die 3,485.88 x 2,178.72 um
+[[goal]]
+figure = "die_area_um2"
+min = 7594000.0
+max = 7595500.0
