@@ -101,7 +101,7 @@ ci:
 	@$(CI_STEP) --start $(if $(CI_KEEP),--keep)
 	@$(CI_STEP) views $(MAKE) views
 	@$(CI_STEP) views_report git diff --exit-code views/grade_diff.txt
-	@$(CI_STEP) signoff_function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	@$(CI_STEP) signoff_function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	@$(CI_STEP) synth $(MAKE) synth
 	@$(if $(wildcard tools/pnr.mk),$(CI_STEP) layout $(MAKE) $(CI_LAYOUT_TARGET),true)
 	@$(if $(FLOORPLAN_CHECK),$(CI_STEP) floorplan_check $(MAKE) check-floorplan,true)

@@ -57,10 +57,9 @@ routed netlist against the RTL          fail: inconclusive after its 3,600 s
                                         2,396 registers without a partner
 =====================================  ===========================================
 
-Lines from the equivalence log::
-
-    eqcheck: diagnosis: 2396 registers have no partner
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted 50 compare points are not decided
+The equivalence checker named 2,396 registers without a partner and ended undecided on
+50 compare points when its budget ran out. Its own lines are kept with the tools
+(``tools/logs/equiv_runs.txt``).
 
 Sign-off's own equivalence and RTL checks passed on the same netlist, but the project's
 proof of the routed netlist did not end, and an undecided proof counts as a failure.

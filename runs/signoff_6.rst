@@ -65,12 +65,8 @@ layout reports                          fail: 17 tree pins over 0.40 ns at ss (w
                                         (1.71%) and outline pass
 =====================================  ===========================================
 
-Lines from the reports::
+Lines from the reports (the equivalence checker's own lines are in ``tools/logs/equiv_runs.txt``)::
 
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
-    strict, register by register, assuming inputs held at constants: scan_en=0; ...
-    cloned_gates: allow (copies of a clock gate are taken to power up alike)
-    equiv-bad: exit 2, 60 points found to differ
     clk_core   37169 pins  25701 sinks  12 levels  worst slew 0.465 ns at clock_branch_tile_1_2_3/A
     clk_core  insertion 4.053 to 5.430 ns, mean 4.986 ns
     clk_core  17 pins over 0.40 ns
