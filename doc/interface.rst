@@ -56,7 +56,8 @@ port in cycle t, the first pixel of output row y is on the ports in cycle t+33
 first coordinate and 7 pipeline cycles). The tail rows H-5 to H-1 follow the
 block's own line timer at the same offset, as the specification describes. An
 accepted frame gives exactly H rows, and a dropped frame gives none. An
-abandoned frame stops after the burst that is running.
+abandoned frame stops after its last burst, the one that is running or pending
+when it is abandoned, which runs whole.
 
 AHB-Lite slave
 --------------
@@ -323,7 +324,17 @@ resource, or states that their order is free.
        goes on.
    * - ``isp_fsync`` before H rows have arrived
      - The running frame is abandoned with no tail and no report, and the new
-       frame is dropped. The next ``isp_fsync`` is accepted.
+       frame is dropped. The burst that the frame's last line sync scheduled
+       still runs whole. The next ``isp_fsync`` is accepted unless that burst
+       is still pending or running (next row).
+   * - ``isp_fsync`` while an abandoned frame's last burst is pending or
+       running
+     - The new frame is dropped (DROPPED_FRAMES, FRAME_DROPPED) and its inputs
+       are ignored up to the next ``isp_fsync``. The burst runs to its end with
+       752 pixels. This holds for an ``isp_fsync`` up to 776 cycles after the
+       ``isp_lsync`` of the abandoned frame's last row (row 5 or later), and the
+       first ``isp_fsync`` 777 or more cycles after it is accepted
+       (specification, section Frame acceptance).
    * - AHB transfer while the core is in reset
      - Completes with no wait state. Writes go to the staging registers, the
        status copies read 0 and STATUS.CORE_RESET is 1. A COMMIT is held until

@@ -143,18 +143,36 @@ Frame acceptance
 
 A frame is accepted at its registered ``isp_fsync`` when the core is ready
 (after a core reset, the configuration has arrived and both homographies are
-built), no frame is being received and no tail is running. The frame starts in
-the next cycle, when H is latched from FRAME_ROWS of the configuration in force
-and clamped to 16 to 480.
+built), no frame is being received, no tail is running and no burst of an
+abandoned frame is pending or running. The frame starts in the next cycle, when
+H is latched from FRAME_ROWS of the configuration in force and clamped to 16 to
+480.
 
 Any other frame is dropped as a whole, including frames before the core is
 ready. It is counted in DROPPED_FRAMES, raises the
 FRAME_DROPPED interrupt, and its inputs are ignored up to the next
 ``isp_fsync``. An ``isp_fsync`` during the tail is dropped and the tail goes on.
 An ``isp_fsync`` while a frame is still being received (before the line sync of
-its row H-1) abandons that frame at once and is itself dropped. The
-``isp_fsync`` after it is accepted. An abandoned frame issues no more bursts,
-has no tail and no status report, and its clamp counts are not latched.
+its row H-1) abandons that frame at once and is itself dropped. An abandoned
+frame schedules no more bursts, has no tail and no status report, and its clamp
+counts are not latched. The burst that its last line sync scheduled (output row
+j-5 for the line sync of row j >= 5) still runs whole, with 752 pixels.
+
+A frame start would cut that burst, so the next ``isp_fsync`` is accepted only
+once the burst has been issued. The sequencer keeps a registered flag that is
+high in the cycle after any burst is pending (its 24 cycles of ``OUT_OFFSET``)
+or running in the remap (752 cycles), and a frame start is dropped while it is
+high. Within a frame and its tail the flag changes nothing, since a frame start
+is dropped there anyway. With L the registered line sync of the abandoned
+frame's last row (as in the table under Output rows), the burst starts at L + 24
+and issues its last coordinate at L + 775. A frame start registered at L + 1 to
+L + 776 is dropped (at L + 1 because the frame is still being received, from
+L + 2 by the flag), and the first one at L + 777 or later is accepted. At the
+port this is an ``isp_fsync`` 1 to 776 cycles after the ``isp_lsync`` of that
+row, and 777 or more cycles after it. The burst's last pixels are then still in
+the remap pipeline (the last leaves ``rect_*`` at L + 783), which the new frame
+does not touch. If the abandoned frame's last line sync was of row 4 or an
+earlier row, it scheduled no burst, and the next ``isp_fsync`` is accepted.
 
 Output rows
 -----------

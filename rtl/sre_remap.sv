@@ -11,6 +11,7 @@ module sre_remap (
     input  logic [8:0]   frame_rows,
     input  logic         burst_start,
     input  logic [8:0]   burst_row,
+    output logic         burst_running,
     input  logic         coef_valid,
     input  logic [287:0] coef,
     output logic         rd_en,
@@ -109,9 +110,15 @@ module sre_remap (
         end
     end
 
+    // The sequencer holds off frame starts while a burst runs, since a frame start would cut it.
+    assign burst_running = running;
+
     // The front end is filled before the burst, so a burst must find it ready and on its row.
     burst_ready: assert property (@(posedge clk) burst_start |-> fill_state == FILL_READY && !coef_fresh);
     burst_on_row: assert property (@(posedge clk) burst_start |-> burst_row == fill_row);
+
+    // A frame start resets the front end, so the sequencer lets none come while a burst runs.
+    frame_between_bursts: assert property (@(posedge clk) frame_start |-> !burst_start && !running);
 
     // row constants
     logic [8:0]   row_low;

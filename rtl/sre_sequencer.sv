@@ -15,6 +15,7 @@ module sre_sequencer (
     input  logic       core_ready,
     input  logic [8:0] snap_frame_rows,
     input  logic       passes_busy,
+    input  logic       burst_running,
 
     output logic        wr_valid,
     output logic [8:0]  wr_row,
@@ -67,6 +68,7 @@ module sre_sequencer (
     logic [8:0] row;
     logic [9:0] col;
     logic [8:0] last_row;
+    logic       burst_busy;
 
     logic       accept;
     logic       row_start;
@@ -78,7 +80,7 @@ module sre_sequencer (
     logic [8:0] rows_clamped;
 
     always_comb begin
-        accept = fsync_q & core_ready & ~receiving & ~tail_active;
+        accept = fsync_q & core_ready & ~receiving & ~tail_active & ~burst_busy;
         row_start = accept | (lsync_q & ~fsync_q & receiving & (row != last_row));
         row_next = accept ? 9'd0 : (row_start ? row + 9'd1 : row);
         col_next = row_start ? 10'd0 : col;
@@ -267,6 +269,19 @@ module sre_sequencer (
             if (offset_count == 5'd1) begin
                 burst_row <= pending_row;
             end
+        end
+    end
+
+    // burst busy
+    // A burst is pending from its line sync or tail tick until it starts, and then runs in the remap
+    // for 752 cycles. A frame start in that time would cut it, so the frame is dropped. The flag is
+    // registered and follows the burst by one cycle: in the cycle after a line sync the frame is
+    // still being received, and after a tail tick the tail is running.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            burst_busy <= 1'b0;
+        end else begin
+            burst_busy <= (offset_count != 5'd0) | burst_start | burst_running;
         end
     end
 

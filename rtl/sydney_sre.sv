@@ -122,6 +122,8 @@ module sydney_sre #(
     logic        right_pix_first;
     logic        right_pix_frame_first;
     logic [7:0]  right_pix_value;
+    logic        left_burst_running;
+    logic        right_burst_running;
     logic [23:0] left_reach_clamps;
     logic [23:0] left_edge_clamps;
     logic [23:0] right_reach_clamps;
@@ -150,6 +152,7 @@ module sydney_sre #(
         .core_ready      (core_ready),
         .snap_frame_rows (snap_frame_rows),
         .passes_busy     (passes_busy),
+        .burst_running   (left_burst_running),
         .wr_valid        (wr_valid),
         .wr_row          (wr_row),
         .wr_col          (wr_col),
@@ -213,6 +216,7 @@ module sydney_sre #(
         .frame_rows      (frame_rows),
         .burst_start     (burst_start),
         .burst_row       (burst_row),
+        .burst_running   (left_burst_running),
         .coef_valid      (coef_valid),
         .coef            (coef_left),
         .rd_en           (left_rd_en),
@@ -234,6 +238,7 @@ module sydney_sre #(
         .frame_rows      (frame_rows),
         .burst_start     (burst_start),
         .burst_row       (burst_row),
+        .burst_running   (right_burst_running),
         .coef_valid      (coef_valid),
         .coef            (coef_right),
         .rd_en           (right_rd_en),
