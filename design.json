@@ -88,7 +88,8 @@
       "+test=hreset",
       "+test=both_resets",
       "+test=blanking",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,6 +45,7 @@ module sydney_sre_tb;
     localparam int LINE_PERIOD = 1800;
     localparam int ROWS = 16;
     localparam int RECT_DELAY = 33;
+    localparam int OUT_OFFSET = 24;
     localparam int TAIL_LINES = 6;
     localparam int SOLVER_CYCLES = 20000;
     localparam int WORKLOAD_BLANKING = TAIL_LINES * LINE_PERIOD + SOLVER_CYCLES;
@@ -142,6 +143,7 @@ module sydney_sre_tb;
         int rows_sent;
         int blank_rows;
         int cut_cycle;
+        int restart_gap;
         int line_period;
         int gap_mode;
         bit expect_accept;
@@ -163,6 +165,7 @@ module sydney_sre_tb;
             rows_sent = sent_rows;
             blank_rows = 0;
             cut_cycle = 0;
+            restart_gap = 2;
             line_period = LINE_PERIOD;
             gap_mode = GAPS_NONE;
             expect_accept = 1'b1;
@@ -246,6 +249,8 @@ module sydney_sre_tb;
     real core_period;
     real hclk_period;
     int errors;
+    string fail_context;
+    int context_errors[string];
     longint core_cycle;
     longint watchdog_limit;
     bit check_core_outputs;
@@ -254,6 +259,7 @@ module sydney_sre_tb;
     bit reader_enabled;
     int frame_number;
     int irq_seen[4];
+    longint drop_irq_cycles[$];
     report_t reports[$];
     load_event_t load_history[$];
     bit prediction_valid;
@@ -271,6 +277,14 @@ module sydney_sre_tb;
     // failures and the end of a run
     function automatic void fail(string message);
         errors++;
+        if (fail_context != "") begin
+            message = {fail_context, ": ", message};
+            if (context_errors.exists(fail_context)) begin
+                context_errors[fail_context]++;
+            end else begin
+                context_errors[fail_context] = 1;
+            end
+        end
         if (errors <= 60) begin
             $display("ERROR [%0d] at cycle %0d: %s", errors, core_cycle, message);
         end
@@ -417,7 +431,29 @@ module sydney_sre_tb;
             end
             if (out_in_burst && check_core_outputs) begin
                 fail($sformatf("gap in a burst after %0d pixels", out_column));
+                out_in_burst = 1'b0;
             end
+        end
+    end
+
+    // Every run of rect_valid, with the cycle of its first pixel; the restart run holds each to WIDTH cycles
+    bit burst_watch;
+    int burst_length;
+    longint burst_starts[$];
+
+    always @(posedge clk_core) begin
+        if (rst_core_n !== 1'b1) begin
+            burst_length = 0;
+        end else if (rect_valid === 1'b1) begin
+            if (burst_length == 0) begin
+                burst_starts.push_back(core_cycle);
+            end
+            burst_length++;
+        end else if (burst_length > 0) begin
+            if (burst_watch && burst_length != WIDTH) begin
+                fail($sformatf("rect_valid burst from cycle %0d lasted %0d cycles, expected %0d", burst_starts[burst_starts.size() - 1], burst_length, WIDTH));
+            end
+            burst_length = 0;
         end
     end
 
@@ -828,6 +864,9 @@ module sydney_sre_tb;
                         irq_seen[i]++;
                     end
                 end
+                if (causes[IRQ_FRAME_DROPPED]) begin
+                    drop_irq_cycles.push_back(arrival);
+                end
                 if (causes[IRQ_FRAME_DONE]) begin
                     read_report(r);
                     r.cycle = arrival;
@@ -1051,12 +1090,17 @@ module sydney_sre_tb;
                 end
             end
 
-            // a cut frame ends in a frame start of its own, which abandons it and is dropped
+            // a cut frame ends in a frame start of its own, which abandons it and is dropped; the next
+            // frame starts restart_gap cycles after it
             if (f.cut_cycle > 0) begin
                 core_edge();
                 isp_fsync = 1'b1;
                 isp_lsync = 1'b1;
                 isp_valid = 1'b0;
+                for (int c = 2; c < f.restart_gap; c++) begin
+                    core_edge();
+                    isp_idle();
+                end
             end
             core_edge();
             isp_idle();
@@ -2156,12 +2200,397 @@ module sydney_sre_tb;
     endtask
 
 
+    // An ISP restart: a frame abandoned by an isp_fsync, and the next frame start near the last burst
+    // that the abandoned frame's line syncs started
+    //
+    // The window. Let the abandoned frame's last line sync (of its row j, j >= 5) be high at the port
+    // in cycle t, so that its registered line sync is high in L = t + 1. The Output rows table of the
+    // specification starts the burst of output row j - 5 at L + 24 (OUT_OFFSET) and puts its first
+    // pixel at rect_* at L + 32 and its last at L + 783. A burst is 752 pixels in 752 consecutive
+    // cycles, so it runs from its start at L + 24 to L + 775 (L + OUT_OFFSET + WIDTH - 1), and rect_*
+    // shows it 8 cycles later. A frame start in port cycle t + d is registered as the line sync is and
+    // judged in cycle L + d, where that burst is pending for d = 1 to 23, starts at d = 24, runs for
+    // d = 25 to 775 and has ended from d = 776 on. The bench therefore expects a frame start with
+    // RESTART_WINDOW_FIRST <= d <= RESTART_WINDOW_LAST (1 to 775) to be dropped, and one with
+    // d >= 776, or after an abandoned frame with no burst (j < 5), to be accepted. The abandoning
+    // isp_fsync comes between the two, at t + cut, so d = 1 cannot be sent; d = 3, with the abandoning
+    // isp_fsync in the cycle right after the line sync and one idle cycle before the next frame start,
+    // is the nearest case with every isp_fsync a one-cycle pulse. The rows of the abandoned frame are
+    // sent whole except the last, which the abandoning isp_fsync cuts after cut - 1 cycles.
+    localparam int RESTART_WINDOW_FIRST = 1;
+    localparam int RESTART_WINDOW_LAST = OUT_OFFSET + WIDTH - 1;
+
+    // FRAME_DROPPED is read and cleared in one interrupt visit, so two drops this many cycles apart
+    // raise it twice (they arrive about 12 cycles after the isp_fsync); closer drops may share a visit
+    localparam int RESTART_IRQ_APART = 100;
+
+    typedef struct {
+        int distance;
+        int cut;
+        int line_syncs;
+        bit whole;
+    } restart_case_t;
+
+    // One case: the abandoned frame (rows 0 to line_syncs - 1, its last row cut by the abandoning
+    // isp_fsync), the frame start at distance, which is either dropped (a frame of one row) or is the
+    // frame that follows, and that following frame, which is the next case's abandoned frame or, for
+    // a case marked whole, a whole frame checked against the model with its status report
+    class restart_record;
+        restart_case_t c;
+        bit has_burst;
+        bit drop;
+        frame_record abandoned;
+        frame_record dropped;
+        frame_record next;
+        longint abandon_cycle;
+        longint end_cycle;
+        string label;
+    endclass
+
+    bit restart_base_valid;
+    int restart_base_frames;
+    int restart_base_dropped;
+    int restart_frames_due;
+    int restart_drops_due;
+
+    // Rows of a frame that ended early, bit-exact against the model with the homographies of a report
+    function automatic void check_rows(frame_record f, int rows, report_t r, string what);
+        sre_image model_left;
+        sre_image model_right;
+        int reach;
+        int edges;
+        int mismatches;
+
+        if (f.rows_seen != rows) begin
+            fail($sformatf("%s: frame %0d gave %0d rows at rect_*, expected %0d", what, f.number, f.rows_seen, rows));
+        end
+        model_left = new(f.rows);
+        model_right = new(f.rows);
+        reach = 0;
+        edges = 0;
+        mismatches = 0;
+        for (int y = 0; y < rows && y < f.rows_seen; y++) begin
+            sre_model::remap_row(f.source_left, r.h_left, y, f.rows, model_left, reach, edges);
+            sre_model::remap_row(f.source_right, r.h_right, y, f.rows, model_right, reach, edges);
+            for (int x = 0; x < WIDTH; x++) begin
+                if (f.out_left.get(x, y) != model_left.get(x, y) || f.out_right.get(x, y) != model_right.get(x, y)) begin
+                    mismatches++;
+                    if (mismatches <= 3) begin
+                        fail($sformatf("%s: frame %0d pixel (%0d, %0d) is %0d/%0d, model %0d/%0d", what, f.number, x, y, f.out_left.get(x, y), f.out_right.get(x, y), model_left.get(x, y), model_right.get(x, y)));
+                    end
+                end
+            end
+        end
+        if (mismatches > 3) begin
+            fail($sformatf("%s: frame %0d has %0d pixel mismatches in all", what, f.number, mismatches));
+        end
+    endfunction
+
+    // A group of cases sent back to back, closed by a whole frame and its report
+    task automatic restart_group(restart_case_t group[$], sre_image sources[6]);
+        restart_record cases[$];
+        restart_record rec;
+        frame_record order[$];
+        frame_record f;
+        frame_record whole;
+        int count;
+        int sent_target;
+        int errors_before;
+        int drops;
+        int drops_later;
+        int frames;
+        int picture;
+        longint last_sync;
+        longint frame_start_cycle;
+        longint bursts_end;
+        longint expected_starts[$];
+        longint seen_starts[$];
+        report_t r;
+        bit found;
+        string group_label;
+        string arrivals;
+        string wanted;
+        string outcome;
+
+        // the frames, in the order the ISP sends them, each picture other than the one before
+        expected_outputs.delete();
+        current_output = null;
+        output_open = 1'b0;
+        count = reports.size();
+        picture = 0;
+        f = null;
+        foreach (group[i]) begin
+            rec = new;
+            rec.c = group[i];
+            rec.has_burst = group[i].line_syncs >= 6;
+            rec.drop = rec.has_burst && group[i].distance >= RESTART_WINDOW_FIRST && group[i].distance <= RESTART_WINDOW_LAST;
+            rec.label = $sformatf("restart d=%0d (cut %0d, last row %0d)", group[i].distance, group[i].cut, group[i].line_syncs - 1);
+            if (f == null) begin
+                frame_number++;
+                f = new(frame_number, ROWS, group[i].line_syncs);
+                f.source_left = sources[0];
+                f.source_right = sources[1];
+                picture = 1;
+            end
+            rec.abandoned = f;
+            f.cut_cycle = group[i].cut;
+            f.restart_gap = group[i].distance - group[i].cut;
+            f.expect_accept = rec.has_burst;
+            order.push_back(f);
+            if (rec.drop) begin
+                frame_number++;
+                rec.dropped = new(frame_number, ROWS, 1);
+                rec.dropped.source_left = sources[2 * picture];
+                rec.dropped.source_right = sources[2 * picture + 1];
+                rec.dropped.expect_accept = 1'b0;
+                picture = (picture + 1) % 3;
+                order.push_back(rec.dropped);
+            end
+            frame_number++;
+            f = new(frame_number, ROWS, (i == group.size() - 1) ? ROWS : group[i + 1].line_syncs);
+            f.source_left = sources[2 * picture];
+            f.source_right = sources[2 * picture + 1];
+            picture = (picture + 1) % 3;
+            rec.next = f;
+            cases.push_back(rec);
+        end
+        whole = f;
+        order.push_back(whole);
+
+        // Failures while the frames run name the case whose last line sync came last, since all that
+        // its frame start can break comes after that line sync
+        fork
+            begin
+                foreach (cases[i]) begin
+                    while (cases[i].abandoned.lsync_cycle.size() < cases[i].c.line_syncs) begin
+                        @(posedge clk_core);
+                    end
+                    fail_context = cases[i].label;
+                    $display("%s: last line sync at cycle %0d", cases[i].label, cases[i].abandoned.lsync_cycle[cases[i].c.line_syncs - 1]);
+                end
+            end
+        join_none
+
+        // queued together, so that each starts right behind the one before
+        sent_target = isp_sent + order.size();
+        foreach (order[i]) begin
+            fork
+                send_frame(order[i]);
+            join_none
+            wait (isp_queue.size() == i + 1);
+        end
+        while (isp_sent < sent_target) begin
+            @(isp_completed);
+        end
+        fail_context = cases[cases.size() - 1].label;
+        wait_report(count + 1, 5 * LINE_PERIOD + 4000, "the whole frame at the end");
+        fail_context = "";
+
+        // the whole frame's report, which check_frame claims later
+        found = 1'b0;
+        foreach (reports[i]) begin
+            if (!found && i > report_claimed && reports[i].cycle > whole.fsync_cycle) begin
+                r = reports[i];
+                found = 1'b1;
+            end
+        end
+        foreach (cases[i]) begin
+            cases[i].abandon_cycle = cases[i].abandoned.lsync_cycle[cases[i].c.line_syncs - 1] + cases[i].c.cut;
+        end
+        foreach (cases[i]) begin
+            cases[i].end_cycle = (i + 1 < cases.size()) ? cases[i + 1].abandon_cycle : core_cycle;
+        end
+
+        foreach (cases[i]) begin
+            rec = cases[i];
+            fail_context = rec.label;
+            outcome = rec.drop ? "dropped" : "accepted";
+            $display("%s: frame start expected %s, at cycle %0d", rec.label, outcome, rec.abandon_cycle - rec.c.cut + rec.c.distance);
+
+            // the frame start came where the case puts it
+            last_sync = rec.abandoned.lsync_cycle[rec.c.line_syncs - 1];
+            frame_start_cycle = rec.drop ? rec.dropped.fsync_cycle : rec.next.fsync_cycle;
+            if (frame_start_cycle - last_sync != rec.c.distance) begin
+                fail($sformatf("the frame start came %0d cycles after the last line sync, not %0d", frame_start_cycle - last_sync, rec.c.distance));
+            end
+
+            // the abandoned frame gives exactly the bursts that its line syncs started, rows 0 to j - 5
+            expected_starts.delete();
+            seen_starts.delete();
+            for (int y = 0; y + 5 < rec.c.line_syncs; y++) begin
+                expected_starts.push_back(rec.abandoned.lsync_cycle[y + 5] + RECT_DELAY);
+            end
+            bursts_end = rec.next.fsync_cycle + 5 * LINE_PERIOD;
+            foreach (burst_starts[k]) begin
+                if (burst_starts[k] >= rec.abandoned.fsync_cycle && burst_starts[k] < bursts_end) begin
+                    seen_starts.push_back(burst_starts[k]);
+                end
+            end
+            if (seen_starts.size() != expected_starts.size()) begin
+                fail($sformatf("the abandoned frame gave %0d bursts, expected %0d", seen_starts.size(), expected_starts.size()));
+            end
+            for (int k = 0; k < seen_starts.size() && k < expected_starts.size(); k++) begin
+                if (seen_starts[k] != expected_starts[k]) begin
+                    fail($sformatf("burst %0d of the abandoned frame started %0d cycles after the line sync of row %0d, expected %0d", k, seen_starts[k] - rec.abandoned.lsync_cycle[k + 5], k + 5, RECT_DELAY));
+                end
+            end
+
+            // its rows, and those of a frame before it that ended early, against the model
+            if (found) begin
+                check_rows(rec.abandoned, expected_starts.size(), r, "abandoned frame");
+            end
+
+            // the frame after the case is accepted: it gives rows at rect_* if it has a burst
+            if (rec.next.expect_accept && rec.next.row_cycle.size() == 0) begin
+                wanted = rec.drop ? "after the dropped frame start" : "started at this distance";
+                fail($sformatf("the frame %s gave no rows at rect_*, so it was not accepted", wanted));
+            end
+
+            // FRAME_DROPPED: the abandoning isp_fsync's, the dropped frame start's (a visit of its own
+            // when the two are RESTART_IRQ_APART apart), and none from the frame after them; the
+            // abandoning isp_fsync's may come after an accepted frame start
+            drops = 0;
+            drops_later = 0;
+            arrivals = "";
+            foreach (drop_irq_cycles[k]) begin
+                if (drop_irq_cycles[k] >= rec.abandon_cycle && drop_irq_cycles[k] < rec.end_cycle) begin
+                    arrivals = {arrivals, $sformatf(" %0d", drop_irq_cycles[k] - rec.abandon_cycle)};
+                    if (rec.drop && drop_irq_cycles[k] >= rec.next.fsync_cycle) begin
+                        drops_later++;
+                    end else begin
+                        drops++;
+                    end
+                end
+            end
+            if (rec.drop) begin
+                wanted = (rec.c.distance - rec.c.cut >= RESTART_IRQ_APART) ? "2" : "1 or 2";
+                if (drops < 1 || drops > 2 || (rec.c.distance - rec.c.cut >= RESTART_IRQ_APART && drops != 2)) begin
+                    fail($sformatf("%0d FRAME_DROPPED interrupts for the abandoning isp_fsync and the frame start %0d cycles after it, expected %s", drops, rec.c.distance - rec.c.cut, wanted));
+                end
+                if (drops_later != 0) begin
+                    fail($sformatf("%0d FRAME_DROPPED interrupts from the start of the frame after the dropped one", drops_later));
+                end
+            end else if (drops != 1) begin
+                fail($sformatf("%0d FRAME_DROPPED interrupts for the abandoning isp_fsync and an accepted frame start, expected 1", drops));
+            end
+
+            errors_before = context_errors.exists(rec.label) ? context_errors[rec.label] : 0;
+            outcome = (errors_before == 0) ? "pass" : "FAIL";
+            fail_context = "";
+            $display("%s: %s so far, %0d bursts of the abandoned frame, FRAME_DROPPED seen at cut +%s, %0d errors", rec.label, outcome, seen_starts.size(), arrivals, errors_before);
+        end
+
+        // the whole frame at the end: rows, timing, pixels, clamps, residuals and report
+        group_label = $sformatf("restart d=%0d to %0d", cases[0].c.distance, cases[cases.size() - 1].c.distance);
+        fail_context = cases[cases.size() - 1].label;
+        wanted = cases[cases.size() - 1].drop ? "whole frame after the dropped frame start" : "whole frame accepted";
+        check_frame(whole, wanted);
+
+        // counters over AHB: each abandoned frame and the whole frame were accepted; each abandoning
+        // isp_fsync and each frame start in the window were dropped
+        frames = cases.size() + 1;
+        drops = cases.size();
+        foreach (cases[i]) begin
+            if (cases[i].drop) begin
+                drops++;
+            end
+        end
+        restart_frames_due += frames;
+        restart_drops_due += drops;
+        fail_context = group_label;
+        if (found) begin
+            if (restart_base_valid) begin
+                if (r.frame_count != restart_base_frames + restart_frames_due) begin
+                    fail($sformatf("FRAME_COUNT went from %0d to %0d, expected %0d more", restart_base_frames, r.frame_count, restart_frames_due));
+                end
+                if (r.dropped_frames != restart_base_dropped + restart_drops_due) begin
+                    fail($sformatf("DROPPED_FRAMES went from %0d to %0d, expected %0d more", restart_base_dropped, r.dropped_frames, restart_drops_due));
+                end
+            end
+            $display("%s: FRAME_COUNT %0d, DROPPED_FRAMES %0d", group_label, r.frame_count, r.dropped_frames);
+            restart_base_valid = 1'b1;
+            restart_base_frames = r.frame_count;
+            restart_base_dropped = r.dropped_frames;
+            restart_frames_due = 0;
+            restart_drops_due = 0;
+        end
+        fail_context = "";
+    endtask
+
+    task automatic test_restart();
+        settings_t s;
+        scene_t scene;
+        sre_image sources[6];
+        restart_case_t cases[$];
+        restart_case_t group[$];
+        restart_case_t one;
+        int only;
+
+        // Distances around the burst's start (23, 24, 25) and end (775, 776, 777). The abandoning
+        // isp_fsync comes right before the next frame start, or early (while the burst is pending or
+        // at its start) in some cases, and a cut in row 9 leaves the burst of row 4, which carries
+        // passes. At d = 20 the abandoned frame has line syncs of rows 0 to 4 only, so no burst is
+        // pending and the frame start is accepted. Each case's following frame is the next case's
+        // abandoned frame, except after a case marked whole, so that the run stays short; its rows are
+        // checked against the model too. In descending order, so that on a block that accepts frame
+        // starts in the window the cases that fire an RTL assertion (a frame start before the burst
+        // starts) come last. +restart_distance=D runs only the case at distance D, with a whole frame
+        // after it.
+        cases = '{
+            '{900, 898, 10, 0}, '{800, 798, 6, 0}, '{790, 24, 6, 0}, '{780, 400, 6, 0}, '{777, 775, 6, 0},
+            '{776, 2, 6, 1}, '{775, 773, 6, 0}, '{700, 12, 6, 0}, '{400, 200, 6, 0}, '{100, 2, 6, 0},
+            '{30, 28, 6, 0}, '{25, 23, 6, 0}, '{24, 22, 6, 0}, '{23, 21, 6, 0}, '{20, 18, 5, 0},
+            '{10, 8, 6, 0}, '{3, 1, 6, 1}
+        };
+        only = 0;
+        void'($value$plusargs("restart_distance=%d", only));
+
+        s = default_settings();
+        set_angles(s, make_angles(0.0005, -0.0004, 0.001), make_angles(0.001, 0.0005, -0.002));
+        start_block(s, 1'b0);
+        for (int n = 0; n < 3; n++) begin
+            scene = plain_scene(101 + n);
+            sources[2 * n] = new(ROWS);
+            sources[2 * n + 1] = new(ROWS);
+            scene_painter::render(scene, 0, q12_4_to_real(s.focal), q12_4_to_real(s.cx), q12_4_to_real(s.cy), sources[2 * n]);
+            scene_painter::render(scene, 1, q12_4_to_real(s.focal), q12_4_to_real(s.cx), q12_4_to_real(s.cy), sources[2 * n + 1]);
+        end
+        restart_base_valid = 1'b1;
+        restart_base_frames = 0;
+        restart_base_dropped = 0;
+        restart_frames_due = 0;
+        restart_drops_due = 0;
+        burst_watch = 1'b1;
+        foreach (cases[i]) begin
+            if (only == 0) begin
+                group.push_back(cases[i]);
+                if (cases[i].whole) begin
+                    restart_group(group, sources);
+                    group.delete();
+                end
+            end else if (cases[i].distance == only) begin
+                one = cases[i];
+                one.whole = 1'b1;
+                group.push_back(one);
+                restart_group(group, sources);
+                group.delete();
+            end
+        end
+        burst_watch = 1'b0;
+        if (only != 0 && reports.size() == 0 && errors == 0) begin
+            fail($sformatf("restart: no case at distance %0d", only));
+        end
+    endtask
+
     //------------------------------------------------------------------
     // Main
     //------------------------------------------------------------------
 
     initial begin
         errors = 0;
+        fail_context = "";
+        burst_watch = 1'b0;
+        burst_length = 0;
         frame_number = 0;
         watchdog_limit = 2_000_000;
         check_core_outputs = 1'b0;
@@ -2219,6 +2648,7 @@ module sydney_sre_tb;
             "both_resets": test_both_resets();
             "blanking": test_blanking();
             "ahb": test_ahb();
+            "restart": test_restart();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         repeat (20) @(posedge clk_core);
