@@ -2210,15 +2210,17 @@ module sydney_sre_tb;
     // cycles, so it runs from its start at L + 24 to L + 775 (L + OUT_OFFSET + WIDTH - 1), and rect_*
     // shows it 8 cycles later. A frame start in port cycle t + d is registered as the line sync is and
     // judged in cycle L + d, where that burst is pending for d = 1 to 23, starts at d = 24, runs for
-    // d = 25 to 775 and has ended from d = 776 on. The bench therefore expects a frame start with
-    // RESTART_WINDOW_FIRST <= d <= RESTART_WINDOW_LAST (1 to 775) to be dropped, and one with
-    // d >= 776, or after an abandoned frame with no burst (j < 5), to be accepted. The abandoning
+    // d = 25 to 775 and has ended from d = 776 on. The specification's Frame acceptance section
+    // drops a frame start registered at L + 1 to L + 776, since the sequencer's flag follows the
+    // burst by one cycle. The bench therefore expects a frame start with
+    // RESTART_WINDOW_FIRST <= d <= RESTART_WINDOW_LAST (1 to 776) to be dropped, and one with
+    // d >= 777, or after an abandoned frame with no burst (j < 5), to be accepted. The abandoning
     // isp_fsync comes between the two, at t + cut, so d = 1 cannot be sent; d = 3, with the abandoning
     // isp_fsync in the cycle right after the line sync and one idle cycle before the next frame start,
     // is the nearest case with every isp_fsync a one-cycle pulse. The rows of the abandoned frame are
     // sent whole except the last, which the abandoning isp_fsync cuts after cut - 1 cycles.
     localparam int RESTART_WINDOW_FIRST = 1;
-    localparam int RESTART_WINDOW_LAST = OUT_OFFSET + WIDTH - 1;
+    localparam int RESTART_WINDOW_LAST = OUT_OFFSET + WIDTH;
 
     // FRAME_DROPPED is read and cleared in one interrupt visit, so two drops this many cycles apart
     // raise it twice (they arrive about 12 cycles after the isp_fsync); closer drops may share a visit
