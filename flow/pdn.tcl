@@ -11,12 +11,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell area: met1 rails, met4 straps upright, met5 straps across the whole die
-# The met5 pair repeats every 27.2 um, which leaves 12 um between straps: room for a
-# double-width trunk with double spacing on each side.
+# The met5 pairs stand 27.2 um apart, but every fifth pair is left out, so that a lane
+# of 39 um between straps runs across the die every 136 um. A double-width trunk with
+# double spacing needs 9.6 um, while a 12 um gap between straps lies across two
+# global-routing rows (6.9 um): the router then took trunks off met5. The first lane
+# lies at 31.28 um above the core's edge and the ninth in the store column's
+# mid-height channel.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
-add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
+foreach pair {1 2 3 4} {
+    add_pdn_stripe -grid core -layer met5 -width 1.6 -spacing 12.0 -pitch 136.0 -offset [expr {13.6 + 27.2 * $pair}]
+}
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

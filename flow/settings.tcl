@@ -58,38 +58,30 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
 # Clock tree
-# clk_core: a buffer part way up the pin's channel, the root in the store column's
-# mid-height channel, and a shared chain of clkbuf_16 (at most 900 um apart) for each
-# side and row of an 8 x 4 grid of tiles, each on its own met5 line and met4 column, to
-# where the tiles' own chains start. Own chains take weaker buffers on short branches,
-# but clkbuf_8 over 250 um and clkbuf_16 over 450 um. In each tile join levels of at
-# most 4, middle buffers of at most 16 within 300 um, then clock gates and leaf buffers
-# of at most 16 within 100 um. A trunk or join buffer whose loads spread over 300 um
-# gets copies that share them. A gate drives at most 8 registers within 80 um.
-# Registers on port paths take the leaf (or their gate the middle net) within 150 um
-# whose arrival is nearest the mean of the registers, at most two more loads a net.
-# HCLK is left to the tool.
+# clk_core: two pin buffers 480 um up the pin's channel drive the root points 370 um
+# west and east of it in the mid-height channel. Below them two trunk levels of
+# clkbuf_16 copies reach parts of at most 1,400 and 700 um (half perimeter), at most
+# 1,000 um a wire, and a third drives groups of up to 4 last-level buffers within
+# 300 um. A last-level buffer drives up to 24 gates, registers or SRAM clock pins
+# within 160 um. Trunk and last-level buffers stand on the lane rows that the power
+# grid leaves free of met5 (gaps of 30 um and more), if one is within 70 um.
+# A gate drives at most 8 registers within 80 um. Registers on port paths take the
+# last-level net within 150 um whose arrival is nearest the mean of the registers,
+# at most two more loads a net. HCLK is left to the tool.
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_max_slew 0.40
 set clock_max_skew 0.15
 set trunk_bottom_layer met4
-set clock_pin_buffer_at 0.4
-set clock_root_inset 60.0
-set clock_trunk_segment 900.0
-set clock_branch_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_segment_reach {250.0 450.0}
-set clock_clone_spread 300.0
-set clock_strap_pitch_x 27.14
-set clock_strap_pitch_y 27.2
-set clock_tiles_x 8
-set clock_tiles_y 4
-set clock_tap_count 4
-set clock_join_count 4
-set clock_middle_count 16
-set clock_middle_span 300.0
-set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
-set clock_leaf_count 16
-set clock_leaf_span 100.0
+set clock_pin_rise 480.0
+set clock_root_offset 370.0
+set clock_level_spans {1400.0 700.0}
+set clock_trunk_reach 1000.0
+set clock_group_count 4
+set clock_group_span 300.0
+set clock_leaf_count 24
+set clock_leaf_span 160.0
+set clock_lane_gap 30.0
+set clock_lane_snap 70.0
 set clock_gate_registers 8
 set clock_gate_spread 80.0
 set clock_port_radius 150.0
