@@ -294,17 +294,15 @@ proc assign_trunk_rule {} {
         if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
             continue
         }
-        set loads 0
         set buffer_loads 0
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
-                incr loads
                 if {[regexp {__clk(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
                     incr buffer_loads
                 }
             }
         }
-        if {$loads > 0 && $loads == $buffer_loads} {
+        if {$buffer_loads > 0} {
             assign_ndr -ndr clock_trunk -net [$net getName]
         }
     }

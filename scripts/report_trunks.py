@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Every clock trunk segment of a routed layout (DEF) with its layer and width.
 
-A trunk net is a clock net whose loads are all clock buffers or inverters. Trunks run on
+A trunk net is a clock net that drives a clock buffer or inverter: every net from the
+clock pin to the last buffer level. The nets that the last level drives, to clock gates,
+registers and macro clock pins only, are leaf nets and are not listed. Trunks run on
 met4 and met5 at the trunk rule's width; anything below met4 longer than a pin access
-fails the report. Nets into buffers whose names start with --local (the levels inside a
-clock tile) are listed apart, with their layers, and are not held to the rule.
+fails the report.
 """
 import argparse
 import re
@@ -51,7 +52,6 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--pin-access", type=float, default=10.0, help="longest piece below met4, um")
-    parser.add_argument("--local", default="clock_tile_", help="name prefix of buffers inside the tiles")
     parser.add_argument("--out", help="report file; default standard output")
     args = parser.parse_args()
 
@@ -88,11 +88,9 @@ def main():
             pins.append((words[k + 1], words[k + 2]))
             k += 4
         loads = [(inst, pin) for inst, pin in pins if inst != "PIN" and pin in ("A",) and BUFFER.search(masters.get(inst, ""))]
-        others = [(inst, pin) for inst, pin in pins if inst != "PIN" and pin not in ("X", "Y") and (inst, pin) not in loads]
-        if not loads or others:
+        if not loads:
             continue
-        local = any(inst.startswith(args.local) for inst, pin in loads)
-        trunks += not local
+        trunks += 1
         rule = words[words.index("NONDEFAULTRULE") + 1] if "NONDEFAULTRULE" in words else None
         length = defaultdict(float)
         taper = defaultdict(float)
@@ -139,9 +137,9 @@ def main():
             note = f", {taper[layer]:.1f} um tapered" if taper[layer] > 0 else ""
             parts.append(f"{layer} {length[layer]:.1f} um at {width:.2f} um{note}")
         longest_low = max(low_pieces, default=0.0)
-        bad = not local and (longest_low > args.pin_access or rule is None or sum(length[l] for l in TRUNK_LAYERS) == 0)
+        bad = longest_low > args.pin_access or rule is None or sum(length[l] for l in TRUNK_LAYERS) == 0
         failures += bad
-        mark = "tile" if local else ("FAIL" if bad else "ok  ")
+        mark = "FAIL" if bad else "ok  "
         lines.append(f"{mark} {name}: rule {rule or 'none'}; " + "; ".join(parts)
                      + f"; longest piece below met4 {longest_low:.1f} um")
     lines.append(f"{trunks} trunk nets, {failures} with a piece below met4 over {args.pin_access} um, no trunk rule or no met4/met5")
