@@ -1,20 +1,15 @@
-# laypnr: trunk nets (loads only clock buffers, outside the tiles) keep to met4 and met5
+# laypnr: trunk nets (every clock net that drives a clock buffer) keep to met4 and met5
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
-    set loads 0
     set buffers 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-            set inst [$iterm getInst]
-            if {[regexp {__clk(buf|inv)} [[$inst getMaster] getName]] && ![string match clock_tile_* [$inst getName]]} {
-                incr buffers
-            }
+        if {[$iterm isInputSignal] && [regexp {__clk(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
+            incr buffers
         }
     }
-    if {$loads > 0 && $loads == $buffers} {
+    if {$buffers > 0} {
         set_net_routing -layers $trunk_bottom_layer-$max_routing_layer [$net getName]
     }
 }
