@@ -1052,56 +1052,87 @@ clocks, resets, test   south   22
 Clock tree
 ==========
 
-``clk_core`` enters on the south edge at the foot of the channel between the
-west band and the store column (x = 1,546.75 um in the current floorplan). Two
-``clkbuf_16`` take it up that channel to the root in the store column's
-mid-height channel. The core is cut into 8 x 4 tiles for the tree, and the
-branches are grouped by side of the root and by row of tiles. Each of the eight
-groups shares a chain of ``clkbuf_16`` that leaves the root on its own met5 line
-of the mid-height channel and runs up or down its own free met4 column to the
-row's height. There each tile's own chain starts and runs, on a line of its own,
-to the middle of the tile's sinks. With one chain per tile, 16 trunks crowded
-the mid-height channel and the channel west of the store column, and the router
-took many of them down to met1 to met3. Every tile has five trunk buffers from
-the root. Chains are at most 900 um between buffers. A tile's own chain takes
-``clkbuf_4`` or ``clkbuf_8`` where its branch is short, so that the tiles start
-closer together, but never a buffer weaker than its next segment needs
-(``clkbuf_8`` over 250 um, ``clkbuf_16`` over 450 um).
+``clk_core`` enters on the south edge at the foot of the 60 um channel between
+the west band and the store column (x = 1,546.75 um). The sinks are the clock
+gates, the free registers and the SRAM clock pins, about 12,450 in all, spread
+over the whole core: the far ones sit up to 3,550 um (Manhattan) from the pin,
+in the north-east corner of the east band, and up to 3,680 um at the SRAMs in
+the north-west corner. The tree is built so that every sink is reached through
+the same levels, each level both covering distance and fanning out:
 
-Inside a tile, join levels of at most four buffers reach the middle buffers
-(at most 16 within 300 um), which drive the last level. That level holds the
-clock gates and ``clkbuf_8`` leaves for the free registers and the SRAM clock
-pins (at most 16 within 100 um), so gated and free registers are at the same
-depth, and no buffer follows a gate. A gate drives at most 8 registers within
-80 um, and placement copies gates for that. Where a trunk or join buffer's loads
-lie more than 300 um in all from their median, as in a tile that a macro splits,
-copies of the buffer on the same input share the loads, so that no level is
-added.
+=====  ====================================  ==========================  ==============
+Level  Cell and place                        Drives                      Wire
+=====  ====================================  ==========================  ==============
+port   the pin's driver (``clkbuf_8``)       the pin buffers             520 um, met4
+P      2 ``clkbuf_16`` per half, 520 um up   the root point of its half  up to 850 um
+       the channel
+D1     copies at the root point, 300 um      one part of the half (at    up to 800 um
+       west or east of the channel, in the   most 1,200 um, half
+       mid-height channel                    perimeter)
+D2     copies at the part's point            one part of it (600 um)     up to 800 um
+M      copies at that part's point           up to 6 last-level buffers  up to 900 um
+                                             within 500 um
+L      ``clkbuf_16`` at a group's median     up to 24 gates, registers   normal rules
+                                             or SRAM clock pins
+                                             within 160 um
+G      ``sdlclkp_4``                         up to 8 registers in 80 um  normal rules
+=====  ====================================  ==========================  ==============
 
-Trunk nets, which drive only trunk buffers, take double width and double spacing
-and keep to met4 and met5. The nets inside the tiles are on normal rules, since
-at double width they went round the straps and broke the slew limit.
+A part's point is the median of its last-level buffers, moved back along the way
+from its parent to at most 800 um of wire, then onto the nearest lane of the
+power grid (see below) and off the macros. All copies of one level stand at
+their parent's point and load its net only with their inputs, so a level fans
+out without a level of its own. Gated registers see seven cells from the pin
+(P, D1, D2, M, L, G and the register), free registers six: they are clocked
+about one gate delay earlier, which the timing repair sees like any skew.
+
+The insertion delay of ``clk_core`` may be at most 4.0 ns at the slow corner
+with the aging derate, to balance with the ISP and the disparity engine. On the
+placed layout of the present RTL, with wires estimated, the slowest register
+(in the north-east of the east band) sees these stage delays at ss with the
+1.113 late derate:
+
+============================  ========
+Stage                         ns
+============================  ========
+pin to the pin buffers        0.22
+P                             0.62
+D1                            0.64
+D2                            0.66
+M                             0.48
+L                             0.41
+G                             0.49
+**insertion**                 **3.52**
+============================  ========
+
+A ``clkbuf_16`` that drives 800 um of double-width met5 with its loads
+(180 to 200 fF) takes 0.55 to 0.65 ns and gives a slew of 0.30 to 0.38 ns, so a
+level costs about 0.2 ns of its own and 0.35 ns for each millimetre of wire.
+The tree of the first plan, chains equal in buffer count from a root in the
+mid-height channel with two join levels and a middle level in each of 32 tiles,
+had twelve levels and measured 4.05 to 5.43 ns on its routed layout, where its
+placement estimate had read 3.64 to 4.77 ns. Routed wires read up to 14 % more
+than the estimate there, which would take this plan to about 4.0 ns: the margin
+is thin, and the routed layout decides it.
+
+Trunk nets are every net from the pin to the last buffer level, that is every
+clock net that drives a clock buffer. They take double width and double spacing
+and keep to met4 and met5. The nets that the last level drives (to gates,
+registers and SRAM clock pins) are leaf nets on normal rules. The trunk report
+lists every trunk net of ``clk_core`` and ``HCLK`` with its length and width on
+each layer, and fails on any piece below met4 longer than 10 um, a net without
+the rule, or a net without met4 and met5.
 
 The port budgets count from the mean clock arrival at the registers, and the
 registers on port paths must stay within 0.5 ns of it. After the tree is built,
-each such register moves to the leaf net within 150 um whose registers are
-nearest the mean (a gated one moves its gate among the middle nets). An ECO on
-the routed layout measures the arrivals again on extracted wires, midway between
-early and late as sign-off does. A register still more than 0.10 ns from the
-mean gets a ``clkbuf_4`` leaf of its own beside it, on the middle net within
-300 um whose leaves' registers are nearest the mean. The margin is wide because
-sign-off's extraction put port registers up to 0.33 ns further from the mean
-than the layout's own.
+each such register (or its gate) moves to the last-level net within 150 um
+whose loads are nearest the mean. An ECO on the routed layout measures the
+arrivals again, midway between early and late as sign-off does, and gives a
+register still more than 0.10 ns from the mean a ``clkbuf_4`` or clock delay
+cell of its own on a trunk net of the M level within 300 um.
 
-The insertion delay of ``clk_core`` may be at most 4.0 ns at the slow corner,
-to balance with the ISP and the disparity engine. The plan split it into 0.5 ns
-from the pin to the root, 2.4 ns from the root to the last buffer and 0.7 ns for
-the gate, which leaves 0.4 ns. On the layout a ``clkbuf_16`` stage costs 0.45 to
-0.55 ns at the slow corner with the aging derate, not 0.3 ns, and the far tiles
-of this die need 12 levels from the pin to a register, so the tree misses the
-cap. The target stands, and the miss is listed with its figure. A script on the
-final layout reports each trunk segment's layer and width, and another reads the
-slew at each clock-tree pin at each corner and mode against the 0.40 ns limit.
+A script on the final layout reads the slew at every clock-tree pin at each
+corner and mode against the 0.40 ns limit, and the insertion delay at ss.
 
 ``HCLK`` clocks only the AHB slave and its side of the crossings in the south
 logic, and gets a small tree of its own there.
@@ -1110,12 +1141,21 @@ Power grid
 ==========
 
 The grid has met1 followpins, met4 vertical straps 1.6 um wide at a 27.14 um
-pitch over the cell areas, and met5 horizontal straps 1.6 um wide at a 27.2 um
-pitch over the whole die. The met5 straps of the two rails alternate, which
-leaves 12 um between neighbours. A double-width trunk (3.2 um) with double
-spacing (3.2 um on each side) needs 9.6 um, and each met5 trunk segment fits
-between two straps. Each macro's met4 ring is joined from the met5 straps above
-it.
+pitch over the cell areas, and met5 horizontal straps 1.6 um wide. The met5
+straps of the two rails alternate every 13.6 um, which leaves 12 um between
+neighbours. Each macro's met4 ring is joined from the met5 straps above it.
+
+A double-width trunk (3.2 um) with double spacing (3.2 um on each side) needs
+9.6 um of met5, but a 12 um gap lies across two rows of the router's 6.9 um
+global-routing grid, and the global router gave up the trunk rule on such nets
+or took them down to met1 to met3 (33 nets in the layout of sign-off run 6). So
+every fifth pair of met5 straps is left out, which gives a lane 39 um wide
+every 136 um across the die (the first at 31.3 um above the core's bottom
+edge), and the store column's mid-height channel, where the tree's root points
+and first level fan out, has no met5 strap at all. Trunk buffers and last-level
+buffers stand on the lane rows, so that a trunk's horizontal legs run in a lane
+and its vertical legs on met4. The grid keeps four fifths of its met5 straps,
+and sign-off judges its IR drop again.
 
 The static IR drop may be at most 3 % of 1.60 V (48 mV) per rail at the slow
 corner, with 6 mW for each active SRAM.

@@ -41,10 +41,10 @@ set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 
 # Tree of clk_core
-# The pin's net rises up the channel west of the store column to two pin buffers, one
-# for each half of the die. Each drives the rest of the channel and a met5 run along
-# the mid-height channel to its half's root point, where copies of the first trunk
-# level start. From there every level is a set of clkbuf_16 copies at one point, each
+# The pin's net rises up the channel west of the store column to the pin buffers, two
+# for each half of the die. They drive the rest of the channel and a met5 run along
+# the mid-height channel to their half's root point, where copies of the first trunk
+# level start, each on one of the two. From there every level is a set of clkbuf_16 copies at one point, each
 # driving one wire to the point of its part of the sinks, so that each level covers
 # distance and fans out at once. The last level drives clock gates, free registers and
 # SRAM clock pins directly.
@@ -251,7 +251,7 @@ proc grow {name level x y nodes input_net} {
         if {$length > $reach} {
             puts "clock: ${name}_[expr {$k + 1}] reaches [expr {$length / $dbu}] um"
         }
-        set buffer [place_buffer ${name}_[incr k] $input_net $x $y]
+        set buffer [place_buffer ${name}_[incr k] [lindex $input_net [expr {$k % [llength $input_net]}]] $x $y]
         set net [[$buffer findITerm X] getNet]
         lappend trunk_cells [$buffer getName]
         lappend trunk_nets [$net getName]
@@ -259,28 +259,44 @@ proc grow {name level x y nodes input_net} {
     }
 }
 
-# Pin buffers, part way up the channel, and a root point for each half
+# Pin buffers, part way up the channel, and a root point for each region: the south
+# (below the lowest store macro), where the root point is the pin buffers' own place,
+# and the west and east of the rest, in the mid-height channel. Through a root in the
+# mid-height channel, the south logic's branches went round the store macro, 1,761 um
+# for 1,006 um.
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set rise_y [expr {$pin_y + round($clock_pin_rise * $dbu)}]
 lassign [on_lane $root_x $mid_y] - root_y
-set offset [expr {round($clock_root_offset * $dbu)}]
+set south_y [lindex $store_boxes 0 0]
 foreach iterm [$clock_net getITerms] {
     $iterm disconnect
 }
+$clock_net setSigType CLOCK
 lappend trunk_nets [$clock_net getName]
-foreach side {west east} sign {-1 1} {
+foreach region {south west east} offset [list 0 [expr {-$clock_root_west}] $clock_root_east] copies $clock_pin_copies {
     set nodes {}
     foreach node $leaves {
-        if {($sign < 0) == ([lindex $node 1] < $root_x)} {
+        lassign $node - x y
+        set side [expr {$y < $south_y ? "south" : ($x < $root_x ? "west" : "east")}]
+        if {$side eq $region} {
             lappend nodes $node
         }
     }
-    lassign [outside_macros [expr {$root_x + $sign * $offset}] $root_y 5000] hx hy
-    set pin_buffer [place_buffer clock_pin_$side $clock_net $root_x $rise_y]
-    lappend trunk_cells [$pin_buffer getName]
-    lappend trunk_nets "[$pin_buffer getName]_net"
-    grow clock_$side 0 $hx $hy $nodes [[$pin_buffer findITerm X] getNet]
-    puts "clock: $side half, [llength $nodes] last-level buffers, root point at [expr {$hx / $dbu}] [expr {$hy / $dbu}] um"
+    if {$region eq "south"} {
+        set hx $root_x
+        set hy $rise_y
+    } else {
+        lassign [outside_macros [expr {$root_x + round($offset * $dbu)}] $root_y 5000] hx hy
+    }
+    set root_nets {}
+    for {set k 1} {$k <= $copies} {incr k} {
+        set pin_buffer [place_buffer clock_pin_${region}_$k $clock_net $root_x $rise_y]
+        lappend trunk_cells [$pin_buffer getName]
+        lappend trunk_nets "[$pin_buffer getName]_net"
+        lappend root_nets [[$pin_buffer findITerm X] getNet]
+    }
+    grow clock_$region 0 $hx $hy $nodes $root_nets
+    puts "clock: $region, [llength $nodes] last-level buffers, root point at [expr {$hx / $dbu}] [expr {$hy / $dbu}] um"
 }
 dict for {level length} $longest {
     puts "clock: trunk level [expr {$level + 1}] longest wire [expr {$length / $dbu}] um (Manhattan)"
@@ -312,9 +328,9 @@ detailed_placement
 
 # Port registers
 # Port budgets count from the mean clock arrival at the registers, and sign-off holds
-# the registers on port paths to 0.5 ns of it, while the tiles' arrivals spread over
-# about 1.5 ns. Each port register moves to the leaf net nearby whose registers are
-# closest to the mean; behind a clock gate, the gate moves among the middle nets.
+# the registers on port paths to 0.5 ns of it, while the arrivals spread over about
+# 1.4 ns. Each port register, or its clock gate, moves to the last-level net nearby
+# whose loads are closest to the mean.
 proc pin_arrival {iterm} {
     return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }

@@ -19,7 +19,7 @@ source [file join [file dirname [info script]] clock_ports.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-# Extracted wires for each corner, with the rules that sign-off takes for it
+# Wires after the ECO, by this router's extraction with the rules that sign-off takes
 proc extract_corners {} {
     global layout_dir
     foreach {corner rules} {slow max fast min} {
@@ -29,9 +29,11 @@ proc extract_corners {} {
     }
 }
 
-# The port budgets take their reference register when the constraints are read, so they
-# are read again once the wires are extracted
-extract_corners
+# The routed layout's parasitics as sign-off extracts them: this router's own extraction
+# read setup 0.24 ns worse than sign-off on the layout of sign-off run 6. The port budgets
+# take their reference register when the constraints are read, so they are read again.
+read_spef -corner slow $::env(ROUTED_SPEF_SLOW)
+read_spef -corner fast $::env(ROUTED_SPEF_FAST)
 read_sdc $::env(SDC_FILE)
 
 # Latency of each register of clk_core at the slow corner, midway between early and late
@@ -84,15 +86,16 @@ proc pin_latency {pin} {
     return [expr {($early + $late) / 2}]
 }
 
-# Middle nets, with their driver's place and the latency at their leaves' inputs
+# Nets of the trunk level above the last, with their driver's place and the latency at
+# their last-level buffers' inputs
 set middles {}
 foreach net [$block getNets] {
-    if {![regexp {^clock_tile_.*_middle_[0-9]+(_clone_[0-9]+)?_net$} [$net getName]]} {
+    if {![regexp {^clock_(south|west|east)(_[0-9]+)+_net$} [$net getName]]} {
         continue
     }
     foreach iterm [net_loads $net] {
         set leaf [$iterm getInst]
-        if {[regexp {^clock_tile_.*_leaf_[0-9]+$} [$leaf getName]]} {
+        if {[regexp {^clock_leaf_[0-9]+$} [$leaf getName]]} {
             set time [pin_latency [get_pins "[$leaf getName]/A"]]
             if {$time ne ""} {
                 set box [[$net getFirstOutput] getBBox]
@@ -104,7 +107,7 @@ foreach net [$block getNets] {
 }
 
 # A port register far from the mean gets a leaf of its own beside it: a clock buffer or
-# a clock delay cell, on a middle net nearby, whichever pair the timer puts nearest the
+# a clock delay cell, on a net of the level above nearby, whichever pair the timer puts nearest the
 # mean. Moving it onto a far leaf instead lengthened that leaf's wire and broke the
 # 150 ps register pin slew at the typical corner.
 global_route -start_incremental
@@ -113,7 +116,7 @@ set moved 0
 foreach inst $port_registers {
     set clock_pin [$inst findITerm CLK]
     set name "[timer_name $inst]/CLK"
-    if {![regexp {^clock_tile_.*_leaf_} [[[[$clock_pin getNet] getFirstOutput] getInst] getName]]} {
+    if {![regexp {^clock_leaf_} [[[[$clock_pin getNet] getFirstOutput] getInst] getName]]} {
         continue
     }
     set error [expr {abs([dict get $latency $name] - $mean)}]

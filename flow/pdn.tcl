@@ -31,3 +31,31 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo 2.0 -grid
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
+
+# The tree's root points and its first level fan out along the store column's
+# mid-height channel, so no met5 strap crosses it: the whole channel is one lane
+set store_rows [lsort -integer -index 0 [lmap inst $store {list [[$inst getBBox] yMin] [[$inst getBBox] yMax]}]]
+set lane_low [lindex $store_rows 0 1]
+set lane_high [lindex $store_rows 1 0]
+set cleared 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            set middle [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            if {$middle <= $lane_low || $middle >= $lane_high} {
+                continue
+            }
+            if {[$sbox isVia]} {
+                set via [$sbox getBlockVia]
+                set top [expr {$via eq "NULL" ? [[[$sbox getTechVia] getTopLayer] getName] : [[$via getTopLayer] getName]}]
+            } else {
+                set top [[$sbox getTechLayer] getName]
+            }
+            if {$top eq "met5" && ([$sbox isVia] || [$sbox getDX] > [$sbox getDY])} {
+                odb::dbSBox_destroy $sbox
+                incr cleared
+            }
+        }
+    }
+}
+puts "power grid: $cleared met5 straps and vias left out of the mid-height channel"

@@ -1,6 +1,6 @@
 # Clock tree at one corner and mode: slew at every pin of the tree, insertion delay at
-# the registers. Environment: LAYOUT_DB, CORNER_LIBS, SDC_FILE, REPORT, and RC_RULES for
-# an extracted (routed) layout, else the wires are estimated from the placement.
+# the registers. Environment: LAYOUT_DB, CORNER_LIBS, SDC_FILE, REPORT, and SPEF for an
+# extracted (routed) layout, else the wires are estimated from the placement.
 
 set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
 foreach lib $::env(CORNER_LIBS) {
@@ -10,11 +10,8 @@ read_db $::env(LAYOUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-if {[info exists ::env(RC_RULES)] && $::env(RC_RULES) ne ""} {
-    extract_parasitics -ext_model_file $::env(RC_RULES)
-    set spef [file rootname $::env(REPORT)].spef
-    write_spef $spef
-    read_spef $spef
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
 } else {
     estimate_parasitics -placement
 }

@@ -1,6 +1,6 @@
 # Timing of the finished layout at one corner and mode, from extracted parasitics.
-# Environment: LAYOUT_DB, CORNER_LIBS, SDC_FILE, SPEF (written by the clock report of the
-# same corner), REPORT, CORNER_NAME, MODE_NAME.
+# Environment: LAYOUT_DB, CORNER_LIBS, SDC_FILE, SPEF (extracted as sign-off extracts),
+# REPORT, CORNER_NAME, MODE_NAME.
 
 set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
 foreach lib $::env(CORNER_LIBS) {
