@@ -23,6 +23,7 @@ FAST_LIB := $(LAYOUT_VIEWS)/grade/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 layout_env = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	ANTENNA_PINS=$(LAYOUT_DIR)/antenna_pins.txt \
+	ROUTED_SPEF_SLOW=$(LAYOUT_DIR)/routed_slow.spef ROUTED_SPEF_FAST=$(LAYOUT_DIR)/routed_fast.spef \
 	NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
 	SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB)
 
@@ -54,12 +55,40 @@ $(eval $(call layout_stage,floorplan,floorplan,$(LAYOUT_NETLIST):$(BUILD)/synth.
 $(eval $(call layout_stage,place,placed,$(call layout_db,floorplan,floorplan),scan))
 $(eval $(call layout_stage,cts,cts,$(call layout_db,place,placed),clock_ports))
 $(eval $(call layout_stage,route,routed,$(call layout_db,cts,cts),))
-$(eval $(call layout_stage,eco,eco,$(call layout_db,route,routed),clock_ports))
+$(eval $(call layout_stage,eco,eco,$(call layout_db,route,routed) \
+	$(LAYOUT_DIR)/routed_slow.spef:$(LAYOUT_DIR)/spef_routed_slow.inputs \
+	$(LAYOUT_DIR)/routed_fast.spef:$(LAYOUT_DIR)/spef_routed_fast.inputs,clock_ports))
 $(eval $(call layout_stage,antenna,antenna,$(call layout_db,eco,eco) \
 	$(LAYOUT_DIR)/antenna_pins.txt:$(LAYOUT_DIR)/antenna_check.inputs,))
 $(eval $(call layout_stage,final,final,$(call layout_db,antenna,antenna),))
 
 $(LAYOUT_DIR)/eco.def: $(LAYOUT_DIR)/eco.odb ;
+$(LAYOUT_DIR)/routed.def: $(LAYOUT_DIR)/routed.odb ;
+
+# Parasitics as sign-off extracts them: OpenROAD with the kit's calibre rules for the
+# corner. laypnr's own extraction read setup 0.24 ns worse than sign-off on the layout
+# of sign-off run 6, so the ECO and the layout reports read these.
+spef_rules_slow = max
+spef_rules_typical = nom
+spef_rules_fast = min
+spef_stage_routed = route
+spef_stage_final = final
+
+# Arguments: layout (routed or final), corner
+define spef_extraction
+$(call stage_stamp,$(LAYOUT_DIR)/spef_$(1)_$(2).inputs,$(LAYOUT_DIR)/$(1)_$(2).spef,\
+	OPENROAD=$(OPENROAD) FLOW_HOME=$(FLOW_HOME) RULES=$(spef_rules_$(2)),\
+	scripts/extract_spef.tcl $(SRAM_LEF):$(VIEWS_STAMP) $(LAYOUT_DIR)/$(1).def:$(LAYOUT_DIR)/$(spef_stage_$(1)).inputs)
+
+$(LAYOUT_DIR)/$(1)_$(2).spef: $(LAYOUT_DIR)/spef_$(1)_$(2).inputs
+	LAYOUT_DEF=$(LAYOUT_DIR)/$(1).def SRAM_LEF=$(SRAM_LEF) SPEF=$$@ \
+		RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(spef_rules_$(2)).calibre \
+		$(OPENROAD) -no_init -exit scripts/extract_spef.tcl > $$@.log 2>&1 || { tail -20 $$@.log; rm -f $$@; exit 1; }
+endef
+
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+$(foreach corner,slow fast,$(eval $(call spef_extraction,routed,$(corner))))
+$(foreach corner,slow typical fast,$(eval $(call spef_extraction,final,$(corner))))
 
 # The router's antenna check passed a fault that OpenROAD's finds, so OpenROAD lists the
 # failing pins of the ECO's layout for the antenna stage
@@ -119,11 +148,10 @@ check-floorplan: $(LAYOUT_DIR)/placed.odb
 		$(if $(SYNTH_AREA),--netlist-area $(SYNTH_AREA))
 
 # Reports of the finished layout: clock tree per corner and mode, trunks, outline
-RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
-# Per corner: Liberty, extraction rules, slew limit on the tree, on register clock pins
-clock_corner_slow = sky130_fd_sc_hd__ss_100C_1v60.lib max 0.40 -
-clock_corner_typical = sky130_fd_sc_hd__tt_025C_1v80.lib nom - 0.15
-clock_corner_fast = sky130_fd_sc_hd__ff_n40C_1v95.lib min - -
+# Per corner: Liberty, slew limit on the tree, on register clock pins
+clock_corner_slow = sky130_fd_sc_hd__ss_100C_1v60.lib 0.40 -
+clock_corner_typical = sky130_fd_sc_hd__tt_025C_1v80.lib - 0.15
+clock_corner_fast = sky130_fd_sc_hd__ff_n40C_1v95.lib - -
 REPORT_CASES := $(foreach corner,slow typical fast,$(foreach mode,func shift,$(corner)_$(mode)))
 CLOCK_REPORTS = $(REPORT_CASES:%=$(LAYOUT_DIR)/reports/clock_%.rpt)
 
@@ -131,13 +159,14 @@ CLOCK_REPORTS = $(REPORT_CASES:%=$(LAYOUT_DIR)/reports/clock_%.rpt)
 report_env = $(let corner mode,$(subst _, ,$(1)),SDC_FILE=constraints/$(mode).sdc CORNER_NAME=$(corner) MODE_NAME=$(mode) \
 	CORNER_LIBS="$(LAYOUT_VIEWS)/grade/$(word 1,$(clock_corner_$(corner))) $(SRAM_LIB)")
 clock_report_env = $(call report_env,$(1)) $(let corner mode,$(subst _, ,$(1)),\
-	RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(word 2,$(clock_corner_$(corner))).calibre \
-	SLEW_LIMIT=$(filter-out -,$(word 3,$(clock_corner_$(corner)))) \
-	SINK_SLEW_LIMIT=$(filter-out -,$(word 4,$(clock_corner_$(corner)))) \
+	SPEF=$(LAYOUT_DIR)/final_$(corner).spef \
+	SLEW_LIMIT=$(filter-out -,$(word 2,$(clock_corner_$(corner)))) \
+	SINK_SLEW_LIMIT=$(filter-out -,$(word 3,$(clock_corner_$(corner)))) \
 	INSERTION_LIMIT=$(if $(filter slow,$(corner)),4.0))
 report_inputs = $(let corner mode,$(subst _, ,$(1)),constraints/$(mode).sdc constraints/common.sdc \
 	$(addsuffix :$(VIEWS_STAMP),$(LAYOUT_VIEWS)/grade/$(word 1,$(clock_corner_$(corner))) $(SRAM_LIB)) \
-	$(LAYOUT_DIR)/final.odb:$(LAYOUT_DIR)/final.inputs)
+	$(LAYOUT_DIR)/final.odb:$(LAYOUT_DIR)/final.inputs \
+	$(LAYOUT_DIR)/final_$(corner).spef:$(LAYOUT_DIR)/spef_final_$(corner).inputs)
 
 # Stamps of the reports
 define report_stamps
@@ -147,8 +176,7 @@ $(call stage_stamp,$(LAYOUT_DIR)/reports/clock_$(1).inputs,$(LAYOUT_DIR)/reports
 
 $(call stage_stamp,$(LAYOUT_DIR)/reports/timing_$(1).inputs,$(LAYOUT_DIR)/reports/timing_$(1).rpt,\
 	$(call report_env,$(1)) $(PNR),\
-	scripts/report_timing.tcl $(call report_inputs,$(1)) \
-	$(LAYOUT_DIR)/reports/clock_$(1).spef:$(LAYOUT_DIR)/reports/clock_$(1).inputs)
+	scripts/report_timing.tcl $(call report_inputs,$(1)))
 endef
 
 $(foreach case,$(REPORT_CASES),$(eval $(call report_stamps,$(case))))
@@ -159,13 +187,11 @@ $(LAYOUT_DIR)/reports/clock_%.rpt: $(LAYOUT_DIR)/reports/clock_%.inputs
 		$(PNR) -exit scripts/report_clock_tree.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@grep -v "^    " $@
 
-# Timing from the parasitics that the clock report of the same corner extracted
+# Timing from the same parasitics
 TIMING_REPORTS = $(subst /clock_,/timing_,$(CLOCK_REPORTS))
 
-$(LAYOUT_DIR)/reports/clock_%.spef: $(LAYOUT_DIR)/reports/clock_%.rpt ;
-
 $(LAYOUT_DIR)/reports/timing_%.rpt: $(LAYOUT_DIR)/reports/timing_%.inputs
-	LAYOUT_DB=$(LAYOUT_DIR)/final.odb SPEF=$(LAYOUT_DIR)/reports/clock_$*.spef REPORT=$@ $(call report_env,$*) \
+	LAYOUT_DB=$(LAYOUT_DIR)/final.odb SPEF=$(LAYOUT_DIR)/final_$(firstword $(subst _, ,$*)).spef REPORT=$@ $(call report_env,$*) \
 		$(PNR) -exit scripts/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@head -4 $@
 
