@@ -983,8 +983,10 @@ lines and lanes outside the passes, the best-candidate ring, the row-coefficient
 datapath, the remap's row constants, the solver's register file, the sums, and
 the payload, snapshot and report registers of the crossings. Each gate drives at
 most about 20 flops, the most a ``sdlclkp_4`` drives within the 0.40 ns clock
-slew limit, so wide enables use one cloned gate per group of 16 flops. Control
-state stays on the free clock.
+slew limit, so wide enables use one cloned gate per group of 16 flops in the RTL.
+Placement then copies each gate again for every compact group of at most 8 of its
+registers within 80 um, which keeps the register clock pins under 150 ps at the
+typical corner. Control state stays on the free clock.
 
 Floorplan
 =========
@@ -1010,7 +1012,7 @@ and their met4 rings stays upright and is crossed by the met5 straps.
 
 With the cross and channels of about 40 um along the core edges, the west band
 is 2 x 683.1 + 100 = 1,466 um wide, and each quad is 2 x 416.54 + 101.5 = 935 um
-tall. The two quads and the edge channels leave 183 um between the quads for the
+tall. The two quads and the edge channels leave about 207 um between the quads for the
 ISP input registers and both write packers, and the write data to the macros is
 pipelined up to a pin register at each macro. The ISP pins sit on the west edge
 between the quads.

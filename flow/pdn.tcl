@@ -58,4 +58,15 @@ foreach net_name {VDD VSS} {
         }
     }
 }
+foreach net_name {VDD VSS} {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [lindex [$bpin getBoxes] 0]
+            set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$middle > $lane_low && $middle < $lane_high} {
+                odb::dbBPin_destroy $bpin
+            }
+        }
+    }
+}
 puts "power grid: $cleared met5 straps and vias left out of the mid-height channel"

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Every clock trunk segment of a routed layout (DEF) with its layer and width.
+"""Every clock trunk segment of a routed layout (DEF) with its layer, width and length.
 
 A trunk net is a clock net that drives a clock buffer or inverter: every net from the
 clock pin to the last buffer level. The nets that the last level drives, to clock gates,
 registers and macro clock pins only, are leaf nets and are not listed. Trunks run on
-met4 and met5 at the trunk rule's width; anything below met4 longer than a pin access
-fails the report.
+met4 and met5 at the trunk rule's width; a piece below met4 longer than a pin access
+(10 um: a via stack down to a met1 pin and its jog) fails the report. A net between
+copies that stand side by side can be all pin access.
 """
 import argparse
 import re
@@ -95,6 +96,7 @@ def main():
         length = defaultdict(float)
         taper = defaultdict(float)
         low_pieces = []
+        segments = []
         k = 0
         while k < len(words):
             if words[k] in ("ROUTED", "NEW", "FIXED", "COVER"):
@@ -117,6 +119,8 @@ def main():
                         y = previous[1] if values[1] == "*" else int(values[1])
                         if previous is not None:
                             piece = (abs(x - previous[0]) + abs(y - previous[1])) / units
+                            if piece > 0:
+                                segments.append((layer, previous, (x, y), piece, tapered))
                             length[layer] += piece
                             if tapered:
                                 taper[layer] += piece
@@ -137,11 +141,17 @@ def main():
             note = f", {taper[layer]:.1f} um tapered" if taper[layer] > 0 else ""
             parts.append(f"{layer} {length[layer]:.1f} um at {width:.2f} um{note}")
         longest_low = max(low_pieces, default=0.0)
-        bad = longest_low > args.pin_access or rule is None or sum(length[l] for l in TRUNK_LAYERS) == 0
+        low = sum(length[l] for l in length if l not in TRUNK_LAYERS)
+        bad = longest_low > args.pin_access or rule is None \
+            or (sum(length[l] for l in TRUNK_LAYERS) == 0 and low > args.pin_access)
         failures += bad
         mark = "FAIL" if bad else "ok  "
         lines.append(f"{mark} {name}: rule {rule or 'none'}; " + "; ".join(parts)
                      + f"; longest piece below met4 {longest_low:.1f} um")
+        for layer, start, end, piece, tapered in segments:
+            width = default_width.get(layer, 0.0) if tapered else rules.get(rule, {}).get(layer, default_width.get(layer, 0.0))
+            lines.append(f"    {layer} {width:.2f} um wide{' (tapered)' if tapered else ''}, {piece:.1f} um, ({start[0] / units:.2f} {start[1] / units:.2f})"
+                         f" to ({end[0] / units:.2f} {end[1] / units:.2f})")
     lines.append(f"{trunks} trunk nets, {failures} with a piece below met4 over {args.pin_access} um, no trunk rule or no met4/met5")
     text = "\n".join(lines) + "\n"
     if args.out:
