@@ -207,18 +207,79 @@ foreach group [cluster $leaf_loads $clock_leaf_count $leaf_span] {
 }
 puts "clock: [llength $leaf_loads] last-level loads, [llength $leaves] last-level buffers"
 
-# A point on the way from (x0, y0) to (x1, y1), across first, at most reach away
+# Way from (x0, y0) to (x1, y1) that a trunk can take: met5 runs across over the
+# macros, but met4 runs up and down only beside them. Of the two L-shaped ways and
+# the ways up a free column, the shortest whose upright part keeps off the macros.
+# Branches whose straight way crossed the store column went round it, twice their length.
+proc upright_free {x y0 y1} {
+    global macro_boxes dbu
+    set margin [expr {round(5 * $dbu)}]
+    set low [expr {min($y0, $y1)}]
+    set high [expr {max($y0, $y1)}]
+    foreach box $macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 - $margin && $x < $bx1 + $margin && $low < $by1 && $high > $by0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc trunk_way {x0 y0 x1 y1} {
+    global macro_boxes dbu
+    set ways {}
+    if {[upright_free $x1 $y0 $y1]} {
+        lappend ways [list $x0 $y0 $x1 $y0 $x1 $y1]
+    }
+    if {[upright_free $x0 $y0 $y1]} {
+        lappend ways [list $x0 $y0 $x0 $y1 $x1 $y1]
+    }
+    set columns {}
+    foreach box $macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        lappend columns [expr {$bx0 - round(15 * $dbu)}] [expr {$bx1 + round(15 * $dbu)}]
+    }
+    foreach column $columns {
+        if {[upright_free $column $y0 $y1]} {
+            lappend ways [list $x0 $y0 $column $y0 $column $y1 $x1 $y1]
+        }
+    }
+    set best {}
+    set best_length 0
+    foreach way $ways {
+        set length [way_length $way]
+        if {$best eq "" || $length < $best_length} {
+            set best $way
+            set best_length $length
+        }
+    }
+    if {$best eq ""} {
+        set best [list $x0 $y0 $x1 $y0 $x1 $y1]
+    }
+    return $best
+}
+
+proc way_length {way} {
+    set length 0
+    foreach {x y} [lrange $way 2 end] {px py} [lrange $way 0 end-2] {
+        set length [expr {$length + abs($x - $px) + abs($y - $py)}]
+    }
+    return $length
+}
+
+# The point at most reach along the trunk's way from (x0, y0) to (x1, y1)
 proc toward {x0 y0 x1 y1 reach} {
-    set dx [expr {$x1 - $x0}]
-    set dy [expr {$y1 - $y0}]
-    if {abs($dx) + abs($dy) <= $reach} {
-        return [list $x1 $y1]
+    set way [trunk_way $x0 $y0 $x1 $y1]
+    set walk $reach
+    foreach {x y} [lrange $way 2 end] {px py} [lrange $way 0 end-2] {
+        set piece [expr {abs($x - $px) + abs($y - $py)}]
+        if {$walk <= $piece} {
+            set t [expr {$piece > 0 ? $walk / double($piece) : 0}]
+            return [list [expr {round($px + $t * ($x - $px))}] [expr {round($py + $t * ($y - $py))}]]
+        }
+        set walk [expr {$walk - $piece}]
     }
-    if {abs($dx) >= $reach} {
-        return [list [expr {$x0 + ($dx < 0 ? -$reach : $reach)}] $y0]
-    }
-    set rest [expr {$reach - abs($dx)}]
-    return [list $x1 [expr {$y0 + ($dy < 0 ? -$rest : $rest)}]]
+    return [list $x1 $y1]
 }
 
 # Trunk levels: at a point, one copy for each part of the nodes; a part's point is its
@@ -246,7 +307,7 @@ proc grow {name level x y nodes input_net} {
     set k 0
     foreach part [cluster $nodes 1000000000 [lindex $level_spans $level]] {
         lassign [on_lane {*}[toward $x $y {*}[group_middle $part] $reach]] px py
-        set length [expr {abs($px - $x) + abs($py - $y)}]
+        set length [way_length [trunk_way $x $y $px $py]]
         dict set longest $level [expr {max([dict exists $longest $level] ? [dict get $longest $level] : 0, $length)}]
         if {$length > $reach} {
             puts "clock: ${name}_[expr {$k + 1}] reaches [expr {$length / $dbu}] um"
@@ -299,7 +360,7 @@ foreach region {south west east} offset [list 0 [expr {-$clock_root_west}] $cloc
     puts "clock: $region, [llength $nodes] last-level buffers, root point at [expr {$hx / $dbu}] [expr {$hy / $dbu}] um"
 }
 dict for {level length} $longest {
-    puts "clock: trunk level [expr {$level + 1}] longest wire [expr {$length / $dbu}] um (Manhattan)"
+    puts "clock: trunk level [expr {$level + 1}] longest way [expr {$length / $dbu}] um"
 }
 
 # Trunk nets (every net from the pin to the last level): double width and double

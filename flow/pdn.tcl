@@ -61,10 +61,11 @@ foreach net_name {VDD VSS} {
 foreach net_name {VDD VSS} {
     foreach bterm [[$block findNet $net_name] getBTerms] {
         foreach bpin [$bterm getBPins] {
-            set box [lindex [$bpin getBoxes] 0]
-            set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {$middle > $lane_low && $middle < $lane_high} {
-                odb::dbBPin_destroy $bpin
+            foreach box [$bpin getBoxes] {
+                set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$middle > $lane_low && $middle < $lane_high} {
+                    odb::dbBox_destroy $box
+                }
             }
         }
     }

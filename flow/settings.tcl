@@ -62,8 +62,9 @@ set antenna_margin 30
 # store column's lowest macro) and two for each of the west and east above it, drive
 # the south's root point at their own place and the root points 250 um west and east
 # in the mid-height channel. Below them two trunk levels of clkbuf_16 copies reach
-# parts of at most 1,000 and 500 um (half perimeter), at most 720 um a wire, and a
-# third drives groups of up to 6 last-level buffers within 400 um. A last-level buffer
+# parts of at most 1,200 and 600 um (half perimeter), at most 780 um of wire along a
+# way whose upright legs keep off the macros, and a third drives groups of up to 6
+# last-level buffers within 450 um. A last-level buffer
 # drives up to 16 gates, registers or SRAM clock pins within 120 um. Trunk and
 # last-level buffers stand on the lane rows that the power grid leaves free of met5
 # (gaps of 30 um and more), if one is within 70 um.
@@ -78,10 +79,10 @@ set clock_pin_rise 480.0
 set clock_pin_copies {1 2 2}
 set clock_root_west 250.0
 set clock_root_east 250.0
-set clock_level_spans {1000.0 500.0}
-set clock_trunk_reach 720.0
+set clock_level_spans {1200.0 600.0}
+set clock_trunk_reach 780.0
 set clock_group_count 6
-set clock_group_span 400.0
+set clock_group_span 450.0
 set clock_leaf_count 16
 set clock_leaf_span 120.0
 set clock_lane_gap 30.0
