@@ -4,7 +4,9 @@ Sydney-SRE design review
 
 The plan was reviewed against the requirements alone, by working concrete cases
 through it and recomputing its budgets. Items R1 to R13 come from that review,
-and items S1 to S4 from a second review of the paths between the units. Each
+items S1 to S4 from a second review of the paths between the units, and items
+T1 to T8 from a review of the second clock-tree plan (specification, sections
+Clock tree and Power grid) against the requirements. Each
 item changed the design as stated, and each names the testbench run, RTL
 assertion or layout check that covers it. Their results are recorded with the
 runs.
@@ -175,3 +177,66 @@ runs.
      - Nothing reaches the core until CTRL.COMMIT, and the whole staged set
        then crosses and applies as one at a frame start.
      - run ``ahb`` (commit atomicity)
+   * - T1
+     - Recomputed from the Liberty tables for the plan's loads, the far gated
+       register's insertion is 4.02 to 4.25 ns, over the 4.0 ns cap. The plan's
+       placement estimate of 3.52 ns read 19% under its first routed layout
+       (4.19 ns), whose south branches went round the store macro.
+     - high
+     - A south region fed at the pin buffers' place, reach measured along a
+       way whose met4 legs keep off the macros, last level of 16 loads. The
+       stage table now gives routed figures on sign-off's extraction: 3.92 ns
+       on layout_28.
+     - layout reports (insertion at ss), ``runs/layout_clock_tree.rst``
+   * - T2
+     - The east root point at x = 1,847 um is 2,614 um from a register at
+       (3,430, 2,120); the plan's reaches add up to 2,340 um.
+     - high
+     - Reach is pulled back along the way at each level and the rest carried by
+       the next, with the pin buffers' and D1 wires near 900 um routed. The far
+       registers are reached, at the cost of the slew limit (T3).
+     - layout reports (insertion, slew)
+   * - T3
+     - The pin's net, driven by the surrounding block's ``clkbuf_8``, reaches
+       0.40 ns at about 150 fF, and a gate with 20 registers and 500 um of leaf
+       wire reaches 0.42 ns.
+     - medium
+     - The pin net is 480 um (0.38 ns routed). Gates keep at most 8 registers
+       within 80 um, the placement rule, and the clock-gate section now says so.
+       The trunk stages stay over 0.40 ns (0.41 to 0.47 ns), listed as open.
+     - layout reports (slew at every tree pin)
+   * - T4
+     - The west root point lies 300 um west of the channel, in the gap between
+       the quads, which keeps its met5 straps: 10 to 13 trunk legs for about
+       10 tracks.
+     - medium
+     - No fault in the layout: the band of the mid-height channel is cleared
+       across the whole die, west root included. The plan now says so.
+     - global route log (no trunk rule given up), trunk report
+   * - T5
+     - A port register's own ``clkbuf_4`` on an M-level net adds load there
+       after the tree is balanced.
+     - low
+     - None: one input of 2 fF and a short wire; the ECO measures the result.
+     - layout reports, sign-off clocks check
+   * - T6
+     - With only max-delay bounds between the clocks, hold between ``HCLK`` and
+       ``clk_core`` would be short by about 0.4 ns.
+     - low
+     - None needed: the constraints already declare hold false between the two
+       clocks, with the reason.
+     - sign-off slack and crossings checks
+   * - T7
+     - The trunk report passes pieces below met4 of up to 10 um and reports
+       lengths per net and layer, not per segment.
+     - low
+     - The report lists every segment with its layer, width and length. The
+       10 um bound is kept as the length of a via stack and jog into a pin, and
+       a net between copies side by side may be all pin access.
+     - trunk report, its failure on the layout of sign-off run 6
+   * - T8
+     - 2,156.96 - 2 x 40 - 2 x 934.58 = 207.8 um between the quads, where the
+       floorplan section said 183 um.
+     - low
+     - Figure corrected.
+     - none needed

@@ -1073,86 +1073,98 @@ Clock tree
 ==========
 
 ``clk_core`` enters on the south edge at the foot of the 60 um channel between
-the west band and the store column (x = 1,546.75 um). The sinks are the clock
-gates, the free registers and the SRAM clock pins, about 12,450 in all, spread
-over the whole core: the far ones sit up to 3,550 um (Manhattan) from the pin,
-in the north-east corner of the east band, and up to 3,680 um at the SRAMs in
-the north-west corner. The tree is built so that every sink is reached through
-the same levels, each level both covering distance and fanning out:
+the west band and the store column (x = 1,546.75 um). Its sinks are the clock
+gates, the free registers and the SRAM clock pins, about 12,480 in all, over the
+whole core. The far ones sit about 3,500 um (Manhattan) from the pin, in the
+north-east of the east band and in the north-west corner of the west band, and
+the pin cannot move closer to one corner without moving away from the other.
 
-=====  ====================================  ==========================  ==============
-Level  Cell and place                        Drives                      Wire
-=====  ====================================  ==========================  ==============
-port   the pin's driver (``clkbuf_8``)       the pin buffers             520 um, met4
-P      2 ``clkbuf_16`` per half, 520 um up   the root point of its half  up to 850 um
-       the channel
-D1     copies at the root point, 300 um      one part of the half (at    up to 800 um
-       west or east of the channel, in the   most 1,200 um, half
-       mid-height channel                    perimeter)
-D2     copies at the part's point            one part of it (600 um)     up to 800 um
-M      copies at that part's point           up to 6 last-level buffers  up to 900 um
-                                             within 500 um
-L      ``clkbuf_16`` at a group's median     up to 24 gates, registers   normal rules
-                                             or SRAM clock pins
-                                             within 160 um
-G      ``sdlclkp_4``                         up to 8 registers in 80 um  normal rules
-=====  ====================================  ==========================  ==============
+Every sink is reached through the same levels, and each level both covers
+distance and fans out. All copies of one level stand at their parent's point and
+load its net only with their inputs (7.5 fF each), so a level fans out without a
+level of its own:
 
-A part's point is the median of its last-level buffers, moved back along the way
-from its parent to at most 800 um of wire, then onto the nearest lane of the
-power grid (see below) and off the macros. All copies of one level stand at
-their parent's point and load its net only with their inputs, so a level fans
-out without a level of its own. Gated registers see seven cells from the pin
-(P, D1, D2, M, L, G and the register), free registers six: they are clocked
-about one gate delay earlier, which the timing repair sees like any skew.
+=====  ==========================================  ==========================================
+Level  Cell and place                              Drives
+=====  ==========================================  ==========================================
+pin    the surrounding block's driver              the pin buffers, 480 um up the channel
+P      ``clkbuf_16``: one for the south region,    the region's root point: for the south
+       two for the west and two or three for the   the pin buffers' own place, for the west
+       east (copies on the pin's net)              and east 250 um to either side of the
+                                                   channel in the mid-height channel
+D1     copies at the root point                    one part of the region (at most 1,200 um,
+                                                   half perimeter), at most 700 to 780 um
+                                                   of wire away
+D2     copies at the part's point                  one part of it (600 um), at most 780 to
+                                                   820 um away
+M      copies at that part's point                 up to 6 last-level buffers within 450 um
+L      ``clkbuf_16`` at a group's median           up to 16 gates, registers or SRAM clock
+                                                   pins within 120 um
+G      ``sdlclkp_4``                               up to 8 registers within 80 um
+=====  ==========================================  ==========================================
+
+The south region is everything below the store column's lowest macro. Fed
+through the mid-height channel, its branches went round that macro at twice
+their planned length. A part's point is the median of its last-level buffers,
+moved back to the level's reach along the way that a trunk can take (across on
+met5, up and down on met4 only where no macro stands), then onto the nearest
+lane of the power grid and off the macros. Gated registers see seven cells from
+the pin (P, D1, D2, M, L, G and the register) and free registers six, so they
+are clocked about one gate delay (0.45 ns at ss) earlier, which the timing
+repair sees like any other skew.
 
 The insertion delay of ``clk_core`` may be at most 4.0 ns at the slow corner
 with the aging derate, to balance with the ISP and the disparity engine. On the
-placed layout of the present RTL, with wires estimated, the slowest register
-(in the north-east of the east band) sees these stage delays at ss with the
-1.113 late derate:
+routed layout of the plan (layout_28 in the runs), with parasitics extracted as
+sign-off extracts them, the slowest register (in the north-east of the east
+band) sees these stages:
 
-============================  ========
-Stage                         ns
-============================  ========
-pin to the pin buffers        0.22
-P                             0.62
-D1                            0.64
-D2                            0.66
-M                             0.48
-L                             0.41
-G                             0.49
-**insertion**                 **3.52**
-============================  ========
+========================  ==========  ============  ==============  ==========
+Stage                     Wire (um)   Load (fF)     Input slew      Delay (ns)
+========================  ==========  ============  ==============  ==========
+pin to the pin buffers    517         143           n/a             0.31
+P                         932         258           0.38            0.70
+D1                        1,022       287           0.41            0.74
+D2                        905         270           0.44            0.74
+M                         477         148           0.42            0.58
+L                         204         66            0.25            0.40
+G                         86          27            0.13            0.45
+**insertion**                                                       **3.92**
+========================  ==========  ============  ==============  ==========
 
-A ``clkbuf_16`` that drives 800 um of double-width met5 with its loads
-(180 to 200 fF) takes 0.55 to 0.65 ns and gives a slew of 0.30 to 0.38 ns, so a
-level costs about 0.2 ns of its own and 0.35 ns for each millimetre of wire.
-The tree of the first plan, chains equal in buffer count from a root in the
-mid-height channel with two join levels and a middle level in each of 32 tiles,
-had twelve levels and measured 4.05 to 5.43 ns on its routed layout, where its
-placement estimate had read 3.64 to 4.77 ns. Routed wires read up to 14 % more
-than the estimate there, which would take this plan to about 4.0 ns: the margin
-is thin, and the routed layout decides it.
+A ``clkbuf_16`` stage costs about 0.2 ns of its own and 1.6 ns for each pF
+that it drives, and routed trunks carry 0.25 to 0.28 fF/um with their copies'
+inputs. The 3.5 mm from the pin to the far sinks thus cost about 1.4 ns of
+wire load whatever the number of levels, and each level adds its own 0.2 to
+0.3 ns. Seven levels fit 4.0 ns, with little margin, only when each trunk stage
+drives close to 900 um, and such a stage's slew (0.40 to 0.47 ns) is over the
+0.40 ns limit. The first plan, chains equal in buffer count from a root in the
+mid-height channel with join and middle levels in 32 tiles, had twelve levels
+and measured 4.05 to 5.43 ns. With the pin on the south edge, this outline and
+the kit's strongest clock buffer, the two limits cannot both be met by a tree
+of this kind, and the slew misses stay listed with their figures.
 
 Trunk nets are every net from the pin to the last buffer level, that is every
 clock net that drives a clock buffer. They take double width and double spacing
 and keep to met4 and met5. The nets that the last level drives (to gates,
 registers and SRAM clock pins) are leaf nets on normal rules. The trunk report
-lists every trunk net of ``clk_core`` and ``HCLK`` with its length and width on
-each layer, and fails on any piece below met4 longer than 10 um, a net without
-the rule, or a net without met4 and met5.
+lists every trunk net of ``clk_core`` and ``HCLK``, and every segment of it with
+its layer, width and length. It fails on a piece below met4 longer than 10 um
+(a via stack down to a met1 pin and its jog), a net without the rule, or a net
+without met4 and met5 that is longer than a pin access.
 
 The port budgets count from the mean clock arrival at the registers, and the
 registers on port paths must stay within 0.5 ns of it. After the tree is built,
 each such register (or its gate) moves to the last-level net within 150 um
-whose loads are nearest the mean. An ECO on the routed layout measures the
-arrivals again, midway between early and late as sign-off does, and gives a
-register still more than 0.10 ns from the mean a ``clkbuf_4`` or clock delay
-cell of its own on a trunk net of the M level within 300 um.
+whose loads are nearest the mean. An ECO on the routed layout reads the
+parasitics as sign-off extracts them, measures the arrivals midway between
+early and late as sign-off does, and gives a register still more than 0.10 ns
+from the mean a ``clkbuf_4`` or clock delay cell of its own on an M-level net
+within 300 um.
 
 A script on the final layout reads the slew at every clock-tree pin at each
-corner and mode against the 0.40 ns limit, and the insertion delay at ss.
+corner and mode against the 0.40 ns limit, and the insertion delay at ss, on
+the same extraction as sign-off.
 
 ``HCLK`` clocks only the AHB slave and its side of the crossings in the south
 logic, and gets a small tree of its own there.
@@ -1167,15 +1179,18 @@ neighbours. Each macro's met4 ring is joined from the met5 straps above it.
 
 A double-width trunk (3.2 um) with double spacing (3.2 um on each side) needs
 9.6 um of met5, but a 12 um gap lies across two rows of the router's 6.9 um
-global-routing grid, and the global router gave up the trunk rule on such nets
-or took them down to met1 to met3 (33 nets in the layout of sign-off run 6). So
-every fifth pair of met5 straps is left out, which gives a lane 39 um wide
-every 136 um across the die (the first at 31.3 um above the core's bottom
-edge), and the store column's mid-height channel, where the tree's root points
-and first level fan out, has no met5 strap at all. Trunk buffers and last-level
-buffers stand on the lane rows, so that a trunk's horizontal legs run in a lane
-and its vertical legs on met4. The grid keeps four fifths of its met5 straps,
-and sign-off judges its IR drop again.
+global-routing grid. Where the global router was left with overflow, it gave up
+the trunk rule on the nets that crossed it and took them down to met1 to met3
+(33 nets in the layout of sign-off run 6). So every fifth pair of met5 straps is
+left out, which gives a lane 39 um wide every 136 um across the die (the first
+at 31.3 um above the core's bottom edge), and no met5 strap crosses the die in
+the band of the store column's mid-height channel, where the tree's root points
+and first level fan out. Trunk buffers and last-level buffers stand on the lane
+rows, so that a trunk's horizontal legs run in a lane and its vertical legs on
+met4. The global router's capacity adjustments were lowered as well (0.3, 0.2,
+0.1, 0.05 and 0 on met1 to met5), which left no trunk without its rule. The
+grid keeps about four fifths of its met5 straps, and sign-off judges its IR
+drop again.
 
 The static IR drop may be at most 3 % of 1.60 V (48 mV) per rail at the slow
 corner, with 6 mW for each active SRAM.

@@ -53,6 +53,8 @@ set pin_layer_vertical met2
 # Routing
 set min_routing_layer met1
 set max_routing_layer met5
+# With 0.45 to 0.1, the global router ended with overflow and gave up the trunk rule on
+# the clock nets that crossed it (33 in the layout of sign-off run 6)
 set global_route_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.05 met5 0.0}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30

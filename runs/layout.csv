@@ -20,3 +20,8 @@ layout_21,94569,"as 20, tile taps and join buffers with their copies placed wher
 layout_22,94569,"as 20, a tile that a macro splits gives the sinks above the macro a region and branch of their own (49 regions in place of 32; kept from commit a76e775)",-0.100,-0.202,+0.083,0,0,62.6,1.71,4.05 to 5.43,17,0
 layout_23,94569,"as 22, met5 power straps at twice the pitch (54.4 um) so that a gap holds two double-width trunks (experiment, not kept)",-0.126,-0.698,+0.018,0,0,62.7,1.56,4.13 to 5.52,17,0
 layout_24,94569,"as 22, the tile's last branch buffer drives up to 16 join or middle buffers (one join level in place of two; experiment, not kept)",-0.087,-0.206,+0.088,0,0,62.5,1.40,3.85 to 5.25,43,0
+layout_25,94569,"plan 2: one root point a half in the mid-height channel, trunk wires up to 1,000 um, last level of 24 loads (experiment)",+0.13 (router's extraction),0.00,+0.07 (router's extraction),0,0,62.0,not measured,2.30 to 4.19,95,not measured
+layout_26,94569,"plan 2 with a south region at the pin buffers, two pin buffers a half, no met5 strap across the mid-height channel, lower global-route adjustments (experiment)",+0.23 (router's extraction),0.00,+0.06 (router's extraction),7 (power pins in the cleared band),0,63.0,not measured,2.18 to 3.92,68,not measured
+layout_27,94569,"plan 2 with a 480 um pin net and 720 um reaches (experiment)",+0.03 (router's extraction),0.00,+0.03 (router's extraction),7 (power pins in the cleared band),0,63.0,not measured,2.07 to 4.08,123,not measured
+layout_28,94569,"plan 2 with reach along ways that keep met4 off the macros, 780 um a level (flow of commit 186f74b)",+0.04 (router's extraction),0.00,+0.07 (router's extraction),0,0,63.0,not measured,1.99 to 3.92,84,not measured
+layout_29,94569,"as 28, reach 700 um for D1 and 820 um for D2, three pin buffers for the east (experiment, not kept)",+0.13 (router's extraction),0.00,+0.06 (router's extraction),6,0,63.0,not measured,2.01 to 3.90,66,not measured

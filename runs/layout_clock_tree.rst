@@ -279,3 +279,83 @@ loads over the tile, and it broke the slew limit at 43 pins. Neither was kept. R
 4.0 ns at ss needs about three levels fewer on the slowest tiles (a level costs 0.45 to
 0.55 ns with aging), which the present plan of a root in the store column's channel and
 chains round the macros does not give.
+
+Layouts 25 to 29: the second tree plan
+======================================
+
+The first plan put every tile behind the same number of buffers, so the far tiles had
+twelve levels (two to the root, five trunk buffers, two join levels, the middle buffer
+and the gate) and the near ones the same count on short wires. The second plan
+(specification, section Clock tree) has seven levels everywhere: pin buffers, two trunk
+levels and an M level of ``clkbuf_16`` copies at each branch point, the last-level
+buffer, and the gate. Every level covers distance and fans out at once, because the
+copies of a level stand at their parent's point. The trunk definition now takes in every
+net from the pin to the last buffer level (finding of the review of the plan, and of the
+first plan's trunk report, which judged 141 nets and left the levels inside the tiles
+out), and the power grid leaves lanes for the trunks.
+
+These layouts ran the flow of branch commits 5083c80 to the experiment after 186f74b on
+the synthesized netlist of the RTL freeze (ae0d486), from floorplan to route. Their
+figures come from OpenROAD's extraction of the routed DEF with the kit's max rules (as
+sign-off extracts) and the own clock report at ss in the functional mode; the trunk
+report read the routed DEF. The ECO, antenna and final stages and the other corners
+were not run on them.
+
+Cause and fix, by layout
+------------------------
+
+* Layout 25 (one root point a half, trunk wires up to 1,000 um): 7 levels and 2.30 to
+  4.19 ns, but the global router gave up the trunk rule on 36 nets (GRT-0273, as on 33
+  nets in sign-off run 6), and the south logic's branches from the mid-height channel
+  ran round the store macro (a D1 net of 1,761 um for 1,006 um planned, 404 fF, 0.63 ns
+  slew). 95 tree pins over 0.40 ns.
+* Layout 26: a south region fed at the pin buffers' own place, two pin buffers a half,
+  no met5 strap across the mid-height channel, and the global router's capacity
+  adjustments lowered (0.3 to 0 in place of 0.45 to 0.1). No trunk lost its rule, and
+  the insertion fell to 2.18 to 3.92 ns. The pin net (659 um) and the east pin buffers'
+  wires (1,201 um) were over the slew limit, 68 pins in all.
+* Layout 27: shorter pin net (480 um) and reaches (720 um). The reach then fell to the
+  later levels, and a branch into the store column's read channel ran round the middle
+  store macro, 1,266 um for 605 um planned: 4.08 ns and 123 pins over.
+* Layout 28: reach measured along a way whose met4 legs keep off the macros, 780 um a
+  level, and the power pin shapes taken out of the mid-height channel with the straps
+  (the router had flagged them as ports not drawn). 1.99 to 3.92 ns, 84 pins over
+  0.40 ns (worst 0.466 ns), 6 of 461 trunk nets with a piece below met4.
+* Layout 29: reach of 700 um for D1 and 820 um for D2, three pin buffers for the east.
+  66 pins over 0.40 ns but a worst slew of 0.496 ns, and six router violations (loose
+  patches on met5 at trunk nets) that layout 28 did not have. Not kept.
+
+Lines from the layout_28 reports::
+
+    clk_core   35971 pins  25701 sinks   7 levels  worst slew 0.466 ns at clock_east_8_6/A
+    clk_core  insertion 1.988 to 3.915 ns, mean 3.179 ns
+    clk_core  84 pins over 0.40 ns
+    461 trunk nets, 6 with a piece below met4 over 10.0 um, no trunk rule or no met4/met5
+
+==================================  ==========  ==========  ==========  ==========  ==========
+Figure (routed, sign-off's           layout_25   layout_26   layout_27   layout_28   layout_29
+extraction, ss)
+==================================  ==========  ==========  ==========  ==========  ==========
+levels from the pin                  7           7           7           7           7
+clk_core insertion (ns)              2.30-4.19   2.18-3.92   2.07-4.08   1.99-3.92   2.01-3.90
+tree pins over 0.40 ns               95          68          123         84          66
+worst tree pin slew (ns)             0.626       0.534       0.520       0.466       0.496
+trunk nets, rule given up (GRT)      36          0           0           0           0
+trunk nets failing the report        8 of 476    7 of 443    4 of 508    6 of 461    4 of 470
+router violations after routing      0           7           7           0           6
+==================================  ==========  ==========  ==========  ==========  ==========
+
+What stays open
+---------------
+
+* The 0.40 ns slew limit. The stages that carry the distance from the pin to the far
+  registers drive 850 to 1,000 um of double-width trunk with their copies' inputs (250
+  to 290 fF) and reach 0.41 to 0.47 ns. Shorter stages meet the limit but need a level
+  more (layout 27: 4.08 ns), and the 4.0 ns cap then fails by about the cost of that
+  level. The specification's Clock tree section gives the stage table.
+* Trunk pieces below met4: the detailed router leaves jogs of 11 to 113 um on met1 to
+  met3 on four to eight nets a layout, and routed two nets of layout 28 wholly below met4.
+* Not run on these layouts: the ECO, the antenna and final stages, the other corners
+  and modes, and hold-buffer counts. The layout of sign-off run 7 is the first with
+  them.
+
