@@ -23,5 +23,5 @@ layout_24,94569,"as 22, the tile's last branch buffer drives up to 16 join or mi
 layout_25,94569,"plan 2: one root point a half in the mid-height channel, trunk wires up to 1,000 um, last level of 24 loads (experiment)",+0.13 (router's extraction),0.00,+0.07 (router's extraction),0,0,62.0,not measured,2.30 to 4.19,95,not measured
 layout_26,94569,"plan 2 with a south region at the pin buffers, two pin buffers a half, no met5 strap across the mid-height channel, lower global-route adjustments (experiment)",+0.23 (router's extraction),0.00,+0.06 (router's extraction),7 (power pins in the cleared band),0,63.0,not measured,2.18 to 3.92,68,not measured
 layout_27,94569,"plan 2 with a 480 um pin net and 720 um reaches (experiment)",+0.03 (router's extraction),0.00,+0.03 (router's extraction),7 (power pins in the cleared band),0,63.0,not measured,2.07 to 4.08,123,not measured
-layout_28,94569,"plan 2 with reach along ways that keep met4 off the macros, 780 um a level (flow of commit 186f74b)",+0.04 (router's extraction),0.00,+0.07 (router's extraction),0,0,63.0,not measured,1.99 to 3.92,84,not measured
+layout_28,94569,"plan 2 with reach along ways that keep met4 off the macros, 780 um a level (flow of commit 6001792)",+0.04 (router's extraction),0.00,+0.07 (router's extraction),0,0,63.0,not measured,1.99 to 3.92,84,not measured
 layout_29,94569,"as 28, reach 700 um for D1 and 820 um for D2, three pin buffers for the east (experiment, not kept)",+0.13 (router's extraction),0.00,+0.06 (router's extraction),6,0,63.0,not measured,2.01 to 3.90,66,not measured

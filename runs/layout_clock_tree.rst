@@ -294,7 +294,8 @@ net from the pin to the last buffer level (finding of the review of the plan, an
 first plan's trunk report, which judged 141 nets and left the levels inside the tiles
 out), and the power grid leaves lanes for the trunks.
 
-These layouts ran the flow of branch commits 5083c80 to the experiment after 186f74b on
+These layouts ran the flow of commits 45970d2 (layout 25), f97644b (26), e098d79 (27)
+and 6001792 (28), and for layout 29 that of 6001792 with the reach given per level, on
 the synthesized netlist of the RTL freeze (ae0d486), from floorplan to route. Their
 figures come from OpenROAD's extraction of the routed DEF with the kit's max rules (as
 sign-off extracts) and the own clock report at ss in the functional mode; the trunk
