@@ -159,3 +159,24 @@ corner (hold) unless the row says otherwise.
      - 0 (KLayout), LVS clean
      - 7.595 mm2 die, 1.477 mm2 cells
      - ``signoff_6.rst``, ``signoff.csv`` (written by ``signoff run --record``)
+   * - layout_25 to layout_29
+     - 45970d2 to 6001792 (second tree plan)
+     - route, own clock report at ss on sign-off's extraction
+     - +0.03 to +0.23 (router's extraction)
+     - 0
+     - +0.03 to +0.07
+     - 0 trunk rules given up from layout 26
+     - 0 to 7 router
+     - about 4.67 mm2
+     - ``layout.csv``, ``layout_clock_tree.rst``
+   * - signoff_7
+     - e509b97 (layout_30, second tree plan, RTL change)
+     - whole ``make signoff``
+     - +0.053; -0.015 own report on the same extraction
+     - 0
+     - pass; +0.056 own report
+     - 0 router
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.495 mm2 cells
+     - ``signoff_7.rst``, ``signoff.csv`` (written by ``signoff run --record``)
+

@@ -25,3 +25,4 @@ layout_26,94569,"plan 2 with a south region at the pin buffers, two pin buffers 
 layout_27,94569,"plan 2 with a 480 um pin net and 720 um reaches (experiment)",+0.03 (router's extraction),0.00,+0.03 (router's extraction),7 (power pins in the cleared band),0,63.0,not measured,2.07 to 4.08,123,not measured
 layout_28,94569,"plan 2 with reach along ways that keep met4 off the macros, 780 um a level (flow of commit 6001792)",+0.04 (router's extraction),0.00,+0.07 (router's extraction),0,0,63.0,not measured,1.99 to 3.92,84,not measured
 layout_29,94569,"as 28, reach 700 um for D1 and 820 um for D2, three pin buffers for the east (experiment, not kept)",+0.13 (router's extraction),0.00,+0.06 (router's extraction),6,0,63.0,not measured,2.01 to 3.90,66,not measured
+layout_30,94558,"plan 2 of layout 28 on the RTL with the frame-acceptance change, through ECO, antenna and final stages (layout of sign-off run 7, commit e509b97)",-0.015 (sign-off's extraction; sign-off slack passed),-0.015,+0.056,0,0,62.8,2.02,2.05 to 4.08,79,0
