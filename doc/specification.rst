@@ -1132,6 +1132,9 @@ G                         86          27            0.13            0.45
 **insertion**                                                       **3.92**
 ========================  ==========  ============  ==============  ==========
 
+On the RTL with the change to frame acceptance the same plan placed the far
+registers a little further out, and sign-off run 7 measured 2.05 to 4.08 ns.
+
 A ``clkbuf_16`` stage costs about 0.2 ns of its own and 1.6 ns for each pF
 that it drives, and routed trunks carry 0.25 to 0.28 fF/um with their copies'
 inputs. The 3.5 mm from the pin to the far sinks thus cost about 1.4 ns of
