@@ -93,6 +93,12 @@ EARLY_INPUT = $(firstword $(wildcard $(BUILD)/layout/placed.def) $(BUILD)/synth/
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
+# Run figures of the integration notes, from the build of a whole run
+# (RUN="sign-off run 7, commit e509b97")
+.PHONY: integration-doc
+integration-doc: $(INTERFACE_REPORTS) $(CLOCK_REPORTS) $(LAYOUT_DIR)/final.def
+	python3 scripts/integration_timing.py --run "$(RUN)" --build $(BUILD) --out doc/interface_timing.rst
+
 # CI: every step runs, and the last line counts them
 FLOORPLAN_CHECK = $(firstword $(wildcard scripts/check_floorplan.*))
 CI_STEP := scripts/ci_step.sh
