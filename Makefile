@@ -93,11 +93,26 @@ EARLY_INPUT = $(firstword $(wildcard $(BUILD)/layout/placed.def) $(BUILD)/synth/
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# Run figures of the integration notes, from the build of a whole run
-# (RUN="sign-off run 7, commit e509b97")
-.PHONY: integration-doc
+# Run figures of the integration notes and excerpts of the layout's reports, from the build
+# of a whole run (RUN="sign-off run 7, commit e509b97" and RUN=7)
+.PHONY: integration-doc report-excerpts report-excerpts-bad
 integration-doc: $(INTERFACE_REPORTS) $(CLOCK_REPORTS) $(LAYOUT_DIR)/final.def
 	python3 scripts/integration_timing.py --run "$(RUN)" --build $(BUILD) --out doc/interface_timing.rst
+
+report-excerpts: $(CLOCK_REPORTS) $(TIMING_REPORTS)
+	python3 scripts/report_excerpts.py --run "$(RUN)" --build $(BUILD)
+
+# The excerpts must fail on a build that lacks the trunk report
+EXCERPTS_BAD := $(BUILD)/excerpts_bad
+
+report-excerpts-bad: $(CLOCK_REPORTS) $(TIMING_REPORTS)
+	rm -rf $(EXCERPTS_BAD)
+	mkdir -p $(EXCERPTS_BAD)/layout/reports $(EXCERPTS_BAD)/signoff/sydney_sre
+	ln -s $(abspath $(filter-out %/trunks.rpt,$(wildcard $(LAYOUT_DIR)/reports/*.rpt))) $(EXCERPTS_BAD)/layout/reports/
+	ln -s $(abspath $(BUILD)/signoff/sydney_sre/ir) $(EXCERPTS_BAD)/signoff/sydney_sre/
+	! python3 scripts/report_excerpts.py --run "$(RUN)" --build $(EXCERPTS_BAD) --out $(EXCERPTS_BAD)/reports.rst \
+		2> $(EXCERPTS_BAD)/excerpts.log
+	grep "trunks.rpt is missing" $(EXCERPTS_BAD)/excerpts.log
 
 # CI: every step runs, and the last line counts them
 FLOORPLAN_CHECK = $(firstword $(wildcard scripts/check_floorplan.*))

@@ -178,5 +178,6 @@ corner (hold) unless the row says otherwise.
      - 0 router
      - 0 (KLayout), LVS clean
      - 7.595 mm2 die, 1.495 mm2 cells
-     - ``signoff_7.rst``, ``signoff.csv`` (written by ``signoff run --record``)
+     - ``signoff_7.rst``, ``signoff.csv`` (written by ``signoff run --record``),
+       ``reports_7.rst`` (layout reports, written by ``make report-excerpts``)
 
