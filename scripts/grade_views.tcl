@@ -165,31 +165,73 @@ lappend text ""
 # antenna figures, so the router cannot protect the nets into it.
 set sram_lib [read_lines $out_dir/grade/${sram_name}_TT_1p8V_25C.lib]
 set runtime_lib {}
-set removed 0
 foreach line $sram_lib {
-    if {[regexp {^\s*max_transition\s*:} $line]} {
-        incr removed
-        continue
+    if {![regexp {^\s*max_transition\s*:} $line]} {
+        lappend runtime_lib $line
     }
-    lappend runtime_lib $line
 }
 write_lines $out_dir/runtime/${sram_name}_TT_1p8V_25C.lib $runtime_lib
 
 set sram_lef [read_lines $kit/sky130_sram_macros/lef/$sram_name.lef]
 set runtime_lef {}
-set added 0
 foreach line $sram_lef {
     lappend runtime_lef $line
     if {[regexp {^(\s*)DIRECTION\s+INPUT\s*;} $line -> indent]} {
         lappend runtime_lef "${indent}ANTENNAGATEAREA $antenna_gate_area ;"
-        incr added
     }
 }
 write_lines $out_dir/runtime/$sram_name.lef $runtime_lef
 
-lappend text "Run-time copies for the layout flow, in build/views/runtime. They are not grade views, and sign-off times with the grade Liberty."
-lappend text "   ${sram_name}_TT_1p8V_25C.lib: the 0.04 ns max_transition of the addr0, wmask0 and addr1 buses ($removed groups) removed, so the default of 0.5 ns applies"
-lappend text "   $sram_name.lef: ANTENNAGATEAREA $antenna_gate_area added to $added input pins"
+# Lines of the first list that the second lacks, as {number line}; the second may
+# differ from the first only by such lines
+proc missing_lines {first second} {
+    set missing {}
+    set j 0
+    for {set i 0} {$i < [llength $first]} {incr i} {
+        if {$j < [llength $second] && [lindex $first $i] eq [lindex $second $j]} {
+            incr j
+        } else {
+            lappend missing [list [expr {$i + 1}] [lindex $first $i]]
+        }
+    }
+    if {$j != [llength $second]} {
+        error "run-time copy differs from the kit by more than whole lines"
+    }
+    return $missing
+}
+
+# Run-time copies against the kit
+set kit_lib [read_lines $kit/sky130_sram_macros/lib/${sram_name}_TT_1p8V_25C.lib]
+set labels [group_labels $kit_lib]
+set removed [missing_lines $kit_lib [read_lines $out_dir/runtime/${sram_name}_TT_1p8V_25C.lib]]
+set added [missing_lines [read_lines $out_dir/runtime/$sram_name.lef] $sram_lef]
+set pins {}
+set pin ""
+foreach line [read_lines $out_dir/runtime/$sram_name.lef] {
+    regexp {^\s*PIN\s+(\S+)} $line -> pin
+    if {[regexp {ANTENNAGATEAREA} $line]} {
+        dict incr pins [regsub {\[\d+\]$} $pin ""]
+    }
+}
+
+lappend text "== Run-time copies in build/views/runtime, which are not grade views"
+lappend text "   The layout flow reads these two copies of the SRAM views. Sign-off times the SRAM with its grade Liberty above."
+lappend text ""
+lappend text "-- ${sram_name}_TT_1p8V_25C.lib: [llength $removed] lines of the kit's view removed"
+foreach item $removed {
+    lassign $item number line
+    lappend text [format "%7d  %-48s %s" $number [lindex $labels $number-1] [string trim $line]]
+}
+lappend text "   The kit limits the slew at the address and mask pins to 0.04 ns, which no cell of the kit meets at the"
+lappend text "   slow corner over a real wire, so the layout's repair could not meet it. Without the limit the library"
+lappend text "   default of 0.5 ns applies. Each of these pins gets a strong driver close by, and the sign-off"
+lappend text "   configuration lists them as macro-pin exceptions held to the 0.75 ns limit of the constraints."
+lappend text ""
+set groups [lmap {name count} $pins { expr {$count > 1 ? "$name ($count)" : $name} }]
+lappend text "-- $sram_name.lef: [llength $added] lines added to the kit's view, ANTENNAGATEAREA $antenna_gate_area on each input pin"
+lappend text "   [join $groups {, }]"
+lappend text "   The kit's LEF gives the macro's pins no gate area, so the antenna checks of the layout and of sign-off"
+lappend text "   would see no gate behind these pins, and the router could not protect the nets into them."
 
 file mkdir [file dirname $report]
 write_lines $report $text
