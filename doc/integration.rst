@@ -38,6 +38,63 @@ The ``isp_*`` inputs go straight into registers near the west pins, and the
 ``rect_*`` outputs come from registers near the east pins, which leaves nearly
 the whole budget for the wire outside the block.
 
+Port timing of the layout
+=========================
+
+The tables give the port timing of the final layout at each corner, as the
+router times it in function mode on parasitics extracted as sign-off extracts
+them. Every time counts from the rising edge of the port's clock at its pin, so
+it includes the block's clock insertion delay. For an output, the earliest and
+latest times say when it may change after that edge. For an input, setup is how
+long before the capturing edge the input must be valid and hold is how long
+after the edge it must stay, and a negative setup means that the input may
+arrive that long after the edge. The windows include the block's clock
+uncertainty and the grade derates. Each row gives the worst bit of its bus.
+
+The slack is the margin against the budget of the table above, which counts
+from the mean clock arrival at the registers. Sign-off judges the budgets with
+its own timer, which may take another register as the reference of that mean,
+so its slack of each output is given beside the router's. The setup and hold of
+``HRESETn`` are its recovery and removal at the registers that it resets. The
+inputs that the slave never reads (``ahb_hburst``, ``ahb_hprot`` and
+``ahb_htrans[0]``) and the constant outputs ``ahb_hreadyout`` and ``ahb_hresp``
+have no timed path.
+
+.. include:: interface_timing.rst
+   :start-after: .. part timing
+   :end-before: .. end timing
+
+Output latency
+==============
+
+The block's latency is fixed in cycles of ``clk_core`` and does not depend on
+the corner, the homographies or the gaps in the input rows. Output row y is
+paced by the ``isp_lsync`` of input row y+5. If that line sync is high at the
+port in cycle t, the first pixel of row y is on ``rect_*`` in cycle t+33 with
+``rect_lsync`` (and ``rect_fsync`` for row 0), and pixel x of the row follows in
+cycle t+33+x, so ``rect_valid`` is high from cycle t+33 to t+784. The 33 cycles
+are the port register, the 24 cycles of ``OUT_OFFSET`` to the burst start, one
+cycle to the coordinate register, and 7 cycles from a pixel's coordinate to its
+rectified value at ``rect_*``, which is the most that the disparity engine
+allows. For example, the line sync of input row 5 in cycle 1,000 puts pixel 0
+of output row 0 on the ports in cycle 1,033 and pixel 751 in cycle 1,784.
+
+The last five rows have no input rows to pace them. The block's line timer
+places them where the line syncs of rows H to H+4 would have placed them, one
+line period apart, with the line period measured between the last two input
+rows. The specification gives the cycle of each event (section Output rows).
+
+Pin map
+=======
+
+Signal pins are listed by side, with their layer and their position along the
+edge from the die's south-west corner. The supply pins are the horizontal met5
+straps of the power grid, which the section Power describes.
+
+.. include:: interface_timing.rst
+   :start-after: .. part pins
+   :end-before: .. end pins
+
 Clocks
 ======
 
@@ -46,6 +103,26 @@ They are asynchronous to each other, and the block needs no phase relation
 between them. In scan shift both run at 25 MHz. The ``clk_core`` pin is on the
 south edge at the foot of the channel between the window quads and the residual
 store, and the chip's clock should reach it there.
+
+Every signal between the two domains crosses through a two-flop synchronizer, or
+is held stable under a synchronized request, and the constraints bound each
+crossing by one period of the receiving clock with the clock latency left out.
+The two trees are therefore not balanced against each other, and the chip may
+insert the two clocks with any delay between them. ``HCLK`` clocks only the AHB
+slave and its side of the crossings in the south logic, through a small tree of
+its own.
+
+The ISP and the disparity engine are balanced to the insertion delay of
+``clk_core``, which may be at most 4.0 ns at ss with the aging derate
+(specification, section Clock tree). The table gives the insertion of both
+clocks at each corner from the layout's clock-tree reports, from the clock pin
+to the register and SRAM clock pins, and the mean arrival at the registers that
+sign-off measures, from which the port budgets count. Function and scan shift
+use the same tree. The worst slew is taken over every pin of the tree.
+
+.. include:: interface_timing.rst
+   :start-after: .. part clocks
+   :end-before: .. end clocks
 
 Line period and vertical blanking
 =================================
@@ -131,16 +208,31 @@ Extrinsic envelope
 
 The remap's window holds nine rows around the output row, and the rectifying
 rotations must stay inside the envelope derived in the specification, section
-Envelope of rectifying rotations. The block clamps the factory extrinsics of a
-load to that envelope, reports SOLVER_STATUS.ENVELOPE and STATUS.ENVELOPE
-until a load inside it, and raises the ENVELOPE interrupt with each report
-meanwhile. The right angles that the solver finds are clamped to the same
-envelope, and SOLVER_STATUS.ANGLE_CLAMPED tells when that happened.
+Envelope of rectifying rotations. The envelope keeps every source row within the
+window's reach of four rows (at most 3.22 rows, at the image corners with no
+mean pitch):
+
+===========================  ==========================================
+Angle                        Envelope
+===========================  ==========================================
+roll, both cameras           within +-0.0032 rad
+yaw, both cameras            within +-0.0064 rad
+right pitch                  left pitch +-0.0027 rad
+left pitch                   free of reach clamps up to +-0.0092 rad,
+                             clamped at +-0.05 rad
+===========================  ==========================================
+
+The block clamps the factory extrinsics of a load to that envelope, reports
+SOLVER_STATUS.ENVELOPE and STATUS.ENVELOPE until a load inside it, and raises
+the ENVELOPE interrupt with each report meanwhile. The right angles that the
+solver finds are clamped to the same envelope, and SOLVER_STATUS.ANGLE_CLAMPED
+tells when that happened.
 
 The envelope bounds the pitch difference of the cameras but not their mean
 pitch. To keep all source rows inside the window, the factory left pitch should
-stay within the clamp-free limit that the same section gives. The block accepts
-a larger pitch, which then shows up as reach clamps at the top and bottom rows
+stay within the clamp-free limit of 0.0092 rad. The block accepts a larger
+pitch up to the range of its sine and cosine polynomials, which then shows up as
+reach clamps at the top and bottom rows
 (REACH_CLAMPS_LEFT and REACH_CLAMPS_RIGHT). A pair that needs more correction
 than the envelope allows must be rectified by its factory calibration first.
 
@@ -161,26 +253,43 @@ the chains only in the layout's netlist.
 Power
 =====
 
-Power figures are estimates until the activity of the sustained workload has
-been run through the final layout with extracted parasitics. The figures below
-come from the first synthesized netlist at the typical corner (1.80 V, 25 C),
-with each net toggling in one cycle in ten and no wire capacitance, and the
-SRAM figure rests on the kit's typical model, which is the only one it has.
+The figures are sign-off's for the final layout. Its activity comes from the
+simulation of the sustained workload on the final netlist, and the power is
+computed with extracted parasitics at the slow corner (1.60 V, 100 C) in
+function mode. The block has one supply, ``VDD``, and its return ``VSS``. Glitch
+power is left out, because the simulation has no cell delays.
 
-==========================  ========
-Part                        Estimate
-==========================  ========
-flops, clock pins and data  122 mW
-clock gates and clock nets  21 mW
-combinational logic         13 mW
-SRAMs, 11 macros            63 mW
-total                       219 mW
-==========================  ========
+The SRAM figures are estimates. The kit models the macro at the typical corner
+only, and sign-off adds to that model's figure the 6 mW for each active macro
+that the specification states (section Power grid). Apart from the SRAMs, most
+of the power goes to the clock tree and the flops, so the real figure depends
+mainly on how long the clock gates of the lanes stay closed in the chip's own
+workload.
 
-Most of it is the internal power of the flops at 104 MHz, so the real figure
-depends mainly on how long the clock gates of the lanes stay closed, which a
-uniform toggle rate does not show.
+.. include:: interface_timing.rst
+   :start-after: .. part power
+   :end-before: .. end power
 
-The block's static IR drop is held to the limit in the specification (section
-Power grid), measured from the block's own power pins. The drop of the chip's
-grid up to those pins adds to it, and the chip must budget its share on top.
+Static IR drop
+--------------
+
+The static drop may be at most 3% of 1.60 V (48 mV) on each rail at the slow
+corner (specification, section Power grid). The block's supply pins are the
+horizontal met5 straps of its grid, 1.6 um wide and 13.6 um apart with the two
+rails alternating, which run the width of the core. Every fifth pair of straps
+is left out, which leaves a lane 39 um wide every 136 um for the clock trunks,
+and no strap crosses the store column's mid-height channel. Each macro's met4
+ring is joined from the straps above it, and the met4 straps carry the current
+down to the met1 rails of the cells.
+
+Sign-off feeds each rail over all of its met5 pin shapes, held at the ideal
+supply over their whole length, so its figures are the drop inside the block
+below the straps. met5 is the kit's top routing layer, so the chip's grid can
+join the straps only on met5, where they end at the core's west and east edges,
+10.12 um inside the die. The drop of the chip's grid up to the strap ends and
+along the straps themselves, about 3.5 mm each, comes on top, and the chip must
+budget it.
+
+.. include:: interface_timing.rst
+   :start-after: .. part ir
+   :end-before: .. end ir

@@ -187,8 +187,8 @@ def power_tables(build, report, run):
          f"({stated / instances:.1f} mW each)", f"{figures['macro_power_mw']:.1f}"],
         [f"**VDD total**, {current:.1f} mA at {SUPPLY_VOLTS:.2f} V, returned on VSS", f"**{power:.1f}**"],
     ]
-    lines = table(f"Power on {condition.group(1)}, mode {condition.group(2)}, {condition.group(3)} ({run})",
-                  ["Part", "Power (mW)"], rows, [70, 15])
+    power_lines = table(f"Power on {condition.group(1)}, mode {condition.group(2)}, {condition.group(3)} ({run})",
+                        ["Part", "Power (mW)"], rows, [70, 15])
 
     rows = []
     for item in report["checks"]["ir"]["items"]:
@@ -207,10 +207,10 @@ def power_tables(build, report, run):
                      f"{shapes.group(1)} {shapes.group(2)} pin shapes"])
     if not rows:
         fail("report.json has no IR drop per rail")
-    lines += table(f"Static IR drop at that power ({run})",
-                   ["Rail", "Worst (mV)", "Worst (%)", "Average (mV)", "Worst place (um)", "Fed over"], rows,
-                   [8, 10, 10, 10, 30, 20])
-    return lines
+    ir_lines = table(f"Static IR drop at that power ({run})",
+                     ["Rail", "Worst (mV)", "Worst (%)", "Average (mV)", "Worst place (um)", "Fed over"], rows,
+                     [8, 10, 10, 10, 30, 20])
+    return power_lines, ir_lines
 
 
 # Pin map
@@ -292,7 +292,8 @@ def main():
         timing += timing_tables(ports, signoff_port_slack(sta), corner, run)
     lines += part("timing", timing)
 
-    lines += part("power", power_tables(args.build, report, run))
+    power_lines, ir_lines = power_tables(args.build, report, run)
+    lines += part("power", power_lines) + part("ir", ir_lines)
     lines += part("pins", pin_tables(read(args.build / "layout/final.def"), run))
     args.out.write_text("\n".join(lines).rstrip("\n") + "\n")
     print(f"{args.out}: figures of {run}")
