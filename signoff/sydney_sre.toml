@@ -53,6 +53,15 @@ lib = "build/views/grade/sky130_fd_sc_hd__tt_025C_1v80.lib"
 name = "ff_n40C_1v95"
 lib = "build/views/grade/sky130_fd_sc_hd__ff_n40C_1v95.lib"
 
+# Hand-off views, committed for chip integration and written again by make handoff
+[[rebuilt]]
+committed = "views/handoff/sydney_sre.lef"
+built = "build/handoff/sydney_sre.lef"
+
+[[rebuilt]]
+committed = "views/handoff/sydney_sre_*.lib"
+built = "build/handoff/sydney_sre_*.lib"
+
 # SRAM
 # The kit ships a typical view only, which every corner reads under the
 # derate of the constraints. The LEF is the run-time copy with antenna gate
