@@ -1,9 +1,10 @@
 # Hand-off views for chip integration: laypnr writes the abstract, the reference arrivals
-# of the port budgets and the timing models from the final database. Included by the top
-# Makefile.
+# of the port budgets and the timing models from the final database, and times the block
+# flat and through its models for the check. Included by the top Makefile.
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_STAGES = $(HANDOFF_DIR)/stages
+HANDOFF_CHECK = $(HANDOFF_DIR)/check
 HANDOFF_THREADS ?= 4
 LAYOUT_DIR ?= $(BUILD)/layout
 PNR ?= laypnr
@@ -109,9 +110,61 @@ $(eval $(call handoff_copy,$(TOP)_pg.v,$(LAYOUT_DIR)/final_pg.v,$(LAYOUT_DIR)/fi
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(TOP)_$(corner).spef,$(call handoff_spef,$(corner)),\
 	$(LAYOUT_DIR)/spef_final_$(handoff_extraction_$(corner)).inputs)))
 
-.PHONY: handoff
+.PHONY: handoff check-handoff check-handoff-bad
 handoff: $(HANDOFF_FILES)
 
 # make signoff writes the views before the sign-off command, whose rebuilt check compares
 # them with the committed copies
 signoff: handoff
+
+# Check: port arcs of each model against flat timing, and the abstract against the final DEF
+# Arguments: corner
+define handoff_arcs
+$(call stage_stamp,$(HANDOFF_CHECK)/flat_$(1).inputs,$(HANDOFF_CHECK)/flat_$(1).txt,\
+	$(call handoff_corner_env,$(1)) SDC_FILE=$(call model_sdc,$(1)) $(PNR),\
+	scripts/check_handoff.tcl $(call model_sdc_input,$(1)) $(call handoff_corner_inputs,$(1)))
+
+$(HANDOFF_CHECK)/flat_$(1).txt: $(HANDOFF_CHECK)/flat_$(1).inputs
+	$(call handoff_session,$(call handoff_corner_env,$(1)) SDC_FILE=$(call model_sdc,$(1)) ARCS=$$@,\
+		scripts/check_handoff.tcl,$(HANDOFF_CHECK)/flat_$(1).log)
+
+$(call stage_stamp,$(HANDOFF_CHECK)/model_$(1).inputs,$(HANDOFF_CHECK)/model_$(1).txt,\
+	CORNER_LIBS="$(call handoff_libs,$(1))" SDC_FILE=$(call model_sdc,$(1)) $(PNR),\
+	scripts/check_handoff.tcl $(call model_sdc_input,$(1)) \
+	$(HANDOFF_DIR)/$(TOP)_$(1).lib:$(HANDOFF_STAGES)/model_$(1).inputs $(addsuffix :$(VIEWS_STAMP),$(call handoff_libs,$(1))))
+
+$(HANDOFF_CHECK)/model_$(1).txt: $(HANDOFF_CHECK)/model_$(1).inputs
+	$(call handoff_session,LAYOUT_THREADS=$(HANDOFF_THREADS) CORNER_LIBS="$(call handoff_libs,$(1))" SDC_FILE=$(call model_sdc,$(1)) \
+		MODEL_LIB=$(HANDOFF_DIR)/$(TOP)_$(1).lib ARCS=$$@,scripts/check_handoff.tcl,$(HANDOFF_CHECK)/model_$(1).log)
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_arcs,$(corner))))
+
+HANDOFF_ARCS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/flat_$(corner).txt $(HANDOFF_CHECK)/model_$(corner).txt)
+handoff_check_args = $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_CHECK)/flat_$(corner).txt \
+	$(if $(filter $(corner),$(1)),$(2),$(HANDOFF_CHECK)/model_$(corner).txt)) --def $(LAYOUT_DIR)/final.def
+
+check-handoff: $(HANDOFF_ARCS) $(HANDOFF_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
+	python3 scripts/check_handoff.py $(call handoff_check_args) --lef $(HANDOFF_DIR)/$(TOP).lef \
+		> $(HANDOFF_CHECK)/check_handoff.log; \
+		status=$$?; grep -v "^  " $(HANDOFF_CHECK)/check_handoff.log; exit $$status
+
+SIGNOFF_CHECKS += check-handoff check-handoff-bad
+
+# The check must fail on a model whose late clock-to-output arc of rect_valid is 0.3 ns
+# slower and on an abstract with isp_valid moved to the east edge
+HANDOFF_BAD = $(HANDOFF_CHECK)/bad
+HANDOFF_BAD_CORNER = ss_100C_1v60
+
+check-handoff-bad: $(HANDOFF_ARCS) $(HANDOFF_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
+	@mkdir -p $(HANDOFF_BAD)
+	python3 scripts/handoff_faults.py --lib $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_BAD_CORNER).lib --arc rect_valid --delay 0.3 \
+		--lef $(HANDOFF_DIR)/$(TOP).lef --pin isp_valid --side east --out $(HANDOFF_BAD)
+	$(call handoff_session,LAYOUT_THREADS=$(HANDOFF_THREADS) CORNER_LIBS="$(call handoff_libs,$(HANDOFF_BAD_CORNER))" \
+		SDC_FILE=$(call model_sdc,$(HANDOFF_BAD_CORNER)) MODEL_LIB=$(HANDOFF_BAD)/$(TOP)_$(HANDOFF_BAD_CORNER).lib ARCS=$(HANDOFF_BAD)/model.txt,\
+		scripts/check_handoff.tcl,$(HANDOFF_BAD)/model.log)
+	! python3 scripts/check_handoff.py $(call handoff_check_args,$(HANDOFF_BAD_CORNER),$(HANDOFF_BAD)/model.txt) \
+		--lef $(HANDOFF_BAD)/$(TOP).lef > $(HANDOFF_CHECK)/check_handoff_bad.log
+	@grep -v "^  " $(HANDOFF_CHECK)/check_handoff_bad.log
+	grep -q "^  $(HANDOFF_BAD_CORNER) clock-to-output max rect_valid rise .* FAIL$$" $(HANDOFF_CHECK)/check_handoff_bad.log
+	grep -q "^  pin isp_valid: .* FAIL$$" $(HANDOFF_CHECK)/check_handoff_bad.log
