@@ -184,3 +184,47 @@ uniform toggle rate does not show.
 The block's static IR drop is held to the limit in the specification (section
 Power grid), measured from the block's own power pins. The drop of the chip's
 grid up to those pins adds to it, and the chip must budget its share on top.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the block into ``build/handoff`` from the
+final layout. The abstract and the timing models are also committed under
+``views/handoff``, and sign-off checks that the committed copies equal the built
+ones.
+
+==================================  ================================================  =========
+File                                Contents                                          Kept
+==================================  ================================================  =========
+``sydney_sre.gds``                  layout, with the pin shapes also on the drawing   built
+                                    layers
+``sydney_sre.lef``                  abstract with the pins on their edges and         committed
+                                    layers, the met5 supply pins and every layer
+                                    blocked over the die
+``sydney_sre_<corner>.lib``         timing model in function mode at                  committed
+                                    ``ss_100C_1v60``, ``tt_025C_1v80`` and
+                                    ``ff_n40C_1v95``
+``sydney_sre.v``                    routed netlist                                    built
+``sydney_sre_pg.v``                 routed netlist with supplies, without fill and    built
+                                    decap cells
+``sydney_sre_<corner>.spef``        parasitics of the final layout at the corner      built
+``sydney_sre_<mode>_<corner>.sdc``  constraints of ``func`` or ``shift`` at the       built
+                                    corner, with the port budgets as numbers
+==================================  ================================================  =========
+
+The setup and hold arcs of the models hold the grade views and the derates of
+the constraints, but the clock-to-output arcs hold no derate. The chip must
+therefore derate the block's instance like its own cells (1.113 late, 0.95
+early), as ``make check-handoff`` does when it compares every arc of the three
+models with flat timing of the final layout. The model's arc on ``rst_core_n``
+stands for the bound of one ``clk_core`` period on that asynchronous input,
+without the clock's latency, and is no setup time. The chip bounds that wire
+with a maximum delay of its own.
+
+The port budgets count from the clock's arrival at a reference register near
+the mean, as in the block's constraints. ``clk_core`` reaches the registers
+2.97 ns after its pin at ss_100C_1v60 on average and 1.08 ns after it at
+ff_n40C_1v95, so each corner has an SDC file of its own, whose comments name
+the reference. Input paths then time as in the block's constraints. Output
+paths read up to 0.12 ns tighter at ss_100C_1v60, because the credit for the
+clock path that the launching register shares with the reference is lost.
