@@ -40,3 +40,6 @@ $(INTERFACE_DIR)/interface_%.txt: $(INTERFACE_DIR)/interface_%.inputs
 
 .PHONY: interface-timing
 interface-timing: $(INTERFACE_REPORTS)
+
+# make signoff times the ports of the layout that it judges
+SIGNOFF_CHECKS += interface-timing
