@@ -86,23 +86,27 @@ proc pin_latency {pin} {
     return [expr {($early + $late) / 2}]
 }
 
-# Nets of the trunk level above the last, with their driver's place and the latency at
-# their last-level buffers' inputs
+# Nets of the trunk level above the last, with the places of their pins and the latency
+# at their last-level buffers' inputs. A new leaf joins such a net at its nearest pin, so
+# the distance counts to that pin and not to the driver: the driver of the net that feeds
+# a register's own leaf may stand 400 um away while its leaves stand beside the register.
 set middles {}
 foreach net [$block getNets] {
     if {![regexp {^clock_(south|west|east)(_[0-9]+)+_net$} [$net getName]]} {
         continue
     }
-    foreach iterm [net_loads $net] {
+    set time ""
+    set places {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend places [list [$box xMin] [$box yMin]]
         set leaf [$iterm getInst]
-        if {[regexp {^clock_leaf_[0-9]+$} [$leaf getName]]} {
+        if {$time eq "" && [$iterm isInputSignal] && [regexp {^clock_leaf_[0-9]+$} [$leaf getName]]} {
             set time [pin_latency [get_pins "[$leaf getName]/A"]]
-            if {$time ne ""} {
-                set box [[$net getFirstOutput] getBBox]
-                lappend middles [list $net [$box xMin] [$box yMin] $time]
-                break
-            }
         }
+    }
+    if {$time ne ""} {
+        lappend middles [list $net $places $time]
     }
 }
 
@@ -126,10 +130,13 @@ foreach inst $port_registers {
     lassign [$inst getLocation] x y
     set nearby {}
     foreach middle $middles {
-        lassign $middle net mx my time
-        set distance [expr {abs($mx - $x) + abs($my - $y)}]
-        if {$distance <= $port_radius} {
-            lappend nearby [list $net $time]
+        lassign $middle net places time
+        foreach place $places {
+            lassign $place mx my
+            if {abs($mx - $x) + abs($my - $y) <= $port_radius} {
+                lappend nearby [list $net $time]
+                break
+            }
         }
     }
     if {![llength $nearby]} {
@@ -204,12 +211,24 @@ foreach inst $port_registers {
         [expr {[dict get $latency $name] - $mean}] $cell [$net getName] $best_error]
 }
 puts "eco: $moved port registers on leaves of their own"
+foreach inst $port_registers {
+    set name "[timer_name $inst]/CLK"
+    set driver [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    if {abs([dict get $latency $name] - $mean) > $eco_port_tolerance && ![regexp {^clock_port_leaf_} [$driver getName]]} {
+        puts [format "eco: %s %+.3f ns from the mean, left on %s" [$inst getName] \
+            [expr {[dict get $latency $name] - $mean}] [$driver getName]]
+    }
+}
 
 # Capacitance and slew with a margin, since the SRAM outputs' 27.56 fF left no room for
 # the difference between this extraction and sign-off's
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 detailed_placement
 check_placement
+
+# The changed trunk nets take their layers again before they are routed, or the router
+# takes them down to met1 to met3 (four such nets in sign-off run 7)
+layout_hook before_route
 global_route -end_incremental
 detailed_route -output_drc $layout_dir/eco_drc.rpt -droute_end_iter 64
 layout_hook after_route
