@@ -504,6 +504,7 @@ set_dont_touch [concat $trunk_nets $leaf_nets]
 
 # HCLK, a small tree near the AHB pins, is left to the tool
 set clock_tree_options {}
+set hold_repair_options {}
 layout_hook before_tree
 clock_tree_synthesis -clk_nets [[[$block findBTerm HCLK] getNet] getName] -root_buf $clock_root_cell \
     -buf_list $clock_tree_cells -max_slew $clock_max_slew -apply_ndr none \
@@ -517,7 +518,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 

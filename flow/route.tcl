@@ -17,6 +17,7 @@ foreach {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+set hold_repair_options {}
 layout_hook before_route
 global_route -congestion_report_file $layout_dir/congestion.rpt
 estimate_parasitics -global_routing
@@ -26,7 +27,7 @@ estimate_parasitics -global_routing
 # a register far from the mean
 read_sdc $::env(SDC_FILE)
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 global_route -start_incremental
