@@ -13,3 +13,6 @@ foreach net [[ord::get_db_block] getNets] {
         set_net_routing -layers $trunk_bottom_layer-$max_routing_layer [$net getName]
     }
 }
+
+# laypnr: hold repair pads only the ends that miss the margin (see before_tree.tcl)
+set hold_repair_options {-hold_missed_only}
