@@ -1163,7 +1163,18 @@ whose loads are nearest the mean. An ECO on the routed layout reads the
 parasitics as sign-off extracts them, measures the arrivals midway between
 early and late as sign-off does, and gives a register still more than 0.10 ns
 from the mean a ``clkbuf_4`` or clock delay cell of its own on an M-level net
-within 300 um.
+with a pin within 300 um. The distance counts to the net's nearest pin, where
+the new leaf joins it, and not to its driver. In sign-off run 7 the first flop of
+a scan chain in the right window's bank 0 stayed 0.58 ns early, because the only
+M-level nets near it had their drivers over 300 um away. The ECO sets the trunk
+layer range again on the nets that it changes before its incremental route ends,
+but the router still took five of them below met4 in layout 31 (run record
+"ECO reach and hold repair").
+
+Hold repair pads only the paths that miss the 0.02 ns hold margin. Padding that
+also kept slack in hand at paths that met the margin gave 6,929 hold buffers in
+sign-off run 7 (2.02% of the cell area), of which 3,355 came after global
+routing, where only 13 paths missed the margin.
 
 A script on the final layout reads the slew at every clock-tree pin at each
 corner and mode against the 0.40 ns limit, and the insertion delay at ss, on
