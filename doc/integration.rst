@@ -34,9 +34,14 @@ asynchronous, with its path to the reset synchronizer bounded to one
 assumed to be driven by a ``sky130_fd_sc_hd__buf_4`` (the two clocks by a
 ``sky130_fd_sc_hd__clkbuf_8``), and each output drives 20 fF.
 
-The ``isp_*`` inputs go straight into registers near the west pins, and the
-``rect_*`` outputs come from registers near the east pins, which leaves nearly
-the whole budget for the wire outside the block.
+Every ``isp_*`` input goes straight into a register and every ``rect_*``
+output comes straight from one, but the placer keeps these registers near the
+logic that they feed or that feeds them, not at the pins. In the layout of
+sign-off run 8 the pixel input registers stand about 230 um from the west edge,
+the frame and line sync registers about 1.4 mm from it, and the output registers
+1.55 to 1.73 mm from the east edge, so the wire inside the block takes part of
+each cycle (about 2.7 ns of the output path at ss). The port timing below gives
+what is left of each budget.
 
 Port timing of the layout
 =========================

@@ -48,7 +48,7 @@ Port                    Dir    Width   Meaning
 ``rect_right_pixel``    out    8       right rectified luma, 0 while ``rect_valid`` is 0
 ======================  =====  ======  ========================================================
 
-All five are driven from registers at the east edge, clocked by ``clk_core``.
+All five are driven straight from registers clocked by ``clk_core``.
 Each output row is a burst of 752 cycles with ``rect_valid`` high, from column 0
 to column 751, with no gap. If ``isp_lsync`` of input row y+5 is high at the
 port in cycle t, the first pixel of output row y is on the ports in cycle t+33

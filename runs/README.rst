@@ -181,3 +181,13 @@ corner (hold) unless the row says otherwise.
      - ``signoff_7.rst``, ``signoff.csv`` (written by ``signoff run --record``),
        ``reports_7.rst`` (layout reports, written by ``make report-excerpts``)
 
+   * - layout_31 to layout_33
+     - 6a6f6ca, 3596fa0 (ECO reach, hold repair of the paths that miss)
+     - final, own reports; ``signoff run --only slack,electrical`` on layout_32
+     - +0.157 sign-off on layout_32; -0.084 to +0.151 own reports
+     - 0
+     - +0.0077 sign-off on layout_32; +0.005 to +0.056 own reports
+     - 0
+     - 0 router
+     - 7.595 mm2 die, 1.470 to 1.497 mm2 cells
+     - ``layout.csv``, ``layout_eco_hold.rst``

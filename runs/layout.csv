@@ -26,3 +26,6 @@ layout_27,94569,"plan 2 with a 480 um pin net and 720 um reaches (experiment)",+
 layout_28,94569,"plan 2 with reach along ways that keep met4 off the macros, 780 um a level (flow of commit 6001792)",+0.04 (router's extraction),0.00,+0.07 (router's extraction),0,0,63.0,not measured,1.99 to 3.92,84,not measured
 layout_29,94569,"as 28, reach 700 um for D1 and 820 um for D2, three pin buffers for the east (experiment, not kept)",+0.13 (router's extraction),0.00,+0.06 (router's extraction),6,0,63.0,not measured,2.01 to 3.90,66,not measured
 layout_30,94558,"plan 2 of layout 28 on the RTL with the frame-acceptance change, through ECO, antenna and final stages (layout of sign-off run 7, commit e509b97)",-0.015 (sign-off's extraction; sign-off slack passed),-0.015,+0.056,0,0,62.8,2.02,2.05 to 4.08,79,0
+layout_31,94558,"plan 2 of layout 30; ECO reach to the nearest pin of an M-level net, trunk layer range set again before the ECO's route ends",-0.084 (own report on sign-off's extraction),-0.249,+0.056,0,0,62.9,2.12,2.04 to 4.10,77,0
+layout_32,94558,"as 31, hold repair of the paths that miss the 0.02 ns margin only, from the clock tree on (flow of commit 3596fa0)",+0.157 (sign-off; own report +0.151),0.00,+0.0077 (sign-off; own report +0.005),0,0,62.5,0.47,2.05 to 4.09,61,0
+layout_33,94558,"as 31, trunk layer range set before the ECO's route starts (experiment, same database as 31)",-0.084 (own report),-0.249,+0.056,0,0,62.9,2.12,2.04 to 4.10,77,0
