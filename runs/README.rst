@@ -191,3 +191,14 @@ corner (hold) unless the row says otherwise.
      - 0 router
      - 7.595 mm2 die, 1.470 to 1.497 mm2 cells
      - ``layout.csv``, ``layout_eco_hold.rst``
+   * - signoff_8
+     - 3596fa0 (layout_32, ECO reach, hold repair of the paths that miss)
+     - whole ``make signoff``
+     - +0.157; +0.151 own report on the same extraction
+     - 0
+     - +0.0077; +0.005 own report
+     - 0 router
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.470 mm2 cells
+     - ``signoff_8.rst``, ``signoff.csv`` (written by ``signoff run --record``),
+       ``reports_8.rst`` (layout reports, written by ``make report-excerpts``)

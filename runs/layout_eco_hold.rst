@@ -80,10 +80,11 @@ What stays open
 * Hold at ff ends 8 ps above zero at sign-off, below the 0.02 ns that the repair aims
   at. The ECO ends at 0.02 ns by the router's extraction, and the antenna stage and
   sign-off's extraction take the rest.
-* Trunk pieces below met4 rose from 7 to 14 nets. Five are M-level nets that the ECO
+* Trunk pieces below met4 rose from 7 to 14 nets. Seven are M-level nets that the ECO
   extended to a port register's own leaf, which stands beside the register up to 300 um
-  from the net. The incremental route takes these branches on met1 to met3 whatever
-  layer range the nets carry. The others are jogs of the detailed router.
+  from the net, with 16 to 224 um below met4 (five such nets in layout 31). The
+  incremental route takes these branches on met1 to met3 whatever layer range the nets
+  carry. The other seven are jogs of 11 to 25 um from the detailed router.
 * The two port registers that stay furthest from the mean (+0.33 and +0.16 ns) are
   behind clock gates, which the ECO does not move.
 * The insertion cap and the clock-path slew are unchanged by these stages.
