@@ -51,14 +51,16 @@ Own checks
 ----------
 
 The own checks were run once in the clone on the final layout while the command's DRC
-was still running, and ``make signoff`` runs them again after the command.
+was still running, and ``make signoff`` ran them again after the command. Both gave the
+results below (the negative proof named 1,238 and 1,241 points). The whole run ended at
+07:44 after 182 minutes, with make's exit status 2, from the layout reports alone.
 
 =====================================  ===========================================
 Check                                   Result
 =====================================  ===========================================
 routed netlist against the RTL          pass, registers paired
 the same proof on a broken netlist      pass: the checker failed (exit 2) and named
-                                        1,238 points that differ
+                                        1,238 and 1,241 points that differ
 hand-off views against flat timing      pass at the three corners, every arc within
 and the floorplan                       0.030 ns; the abstract's 156 pins match
 the same check on damaged views         pass: it failed on the slowed arc and the
