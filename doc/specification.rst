@@ -1133,7 +1133,9 @@ G                         86          27            0.13            0.45
 ========================  ==========  ============  ==============  ==========
 
 On the RTL with the change to frame acceptance the same plan placed the far
-registers a little further out, and sign-off run 7 measured 2.05 to 4.08 ns.
+registers a little further out: sign-off run 7 measured 2.05 to 4.08 ns, and
+sign-off run 8, with the ECO and hold repair of the run record "ECO reach and hold
+repair", 2.05 to 4.09 ns.
 
 A ``clkbuf_16`` stage costs about 0.2 ns of its own and 1.6 ns for each pF
 that it drives, and routed trunks carry 0.25 to 0.28 fF/um with their copies'
