@@ -1166,7 +1166,17 @@ parasitics as sign-off extracts them, measures the arrivals midway between
 early and late as sign-off does, and gives a register still more than 0.10 ns
 from the mean a ``clkbuf_4`` or clock delay cell of its own on an M-level net
 with a pin within 300 um. The distance counts to the net's nearest pin, where
-the new leaf joins it, and not to its driver. In sign-off run 7 the first flop of
+the new leaf joins it, and not to its driver. The ECO follows the port paths
+through any number of cells, each net once, and so finds the 52 registers that
+sign-off counts (the tree stage's search stops at eight cells and finds 49). A
+late register behind a clock gate moves with its gate: the gate's clock input
+takes the new leaf, the estimate keeps the gate's own delay (about 0.4 ns), and
+the gate may also join a trunk net one level above the M level, whose pins lie
+0.3 to 0.4 ns earlier. The gate's other registers move with it. In sign-off
+run 8 the last flop of scan chain 6, behind a lane gate in the far east lane
+group and nine cells from ``scan_out[6]``, was 0.571 ns late; with the gate on
+a ``clkbuf_4`` of its own the clocks check read 0.450 ns (layout 34, run record
+"Gated port registers"). In sign-off run 7 the first flop of
 a scan chain in the right window's bank 0 stayed 0.58 ns early, because the only
 M-level nets near it had their drivers over 300 um away. The ECO sets the trunk
 layer range again on the nets that it changes before its incremental route ends,

@@ -72,7 +72,57 @@ proc report_ports {label registers latency mean} {
 
 set latency [register_latencies]
 set mean [expr {[tcl::mathop::+ {*}[dict values $latency]] / [dict size $latency]}]
-set port_registers [port_registers]
+# The registers on the port paths, followed through any number of cells: sign-off counts
+# the last flop of scan chain 6, nine cells from scan_out[6], which the tree stage's
+# search (eight cells) misses. Each net is followed once.
+proc eco_port_reach {net direction visited_name} {
+    upvar $visited_name visited
+    set found {}
+    if {[info exists visited($net)]} {
+        return {}
+    }
+    set visited($net) 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {($direction eq "forward" && ![$iterm isInputSignal]) || ($direction eq "backward" && ![$iterm isOutputSignal])} {
+            continue
+        }
+        if {[is_register $inst]} {
+            lappend found $inst
+            continue
+        }
+        foreach next [$inst getITerms] {
+            set next_net [$next getNet]
+            if {$next_net eq "NULL" || [$next_net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {($direction eq "forward" && [$next isOutputSignal]) || ($direction eq "backward" && [$next isInputSignal])} {
+                lappend found {*}[eco_port_reach $next_net $direction visited]
+            }
+        }
+    }
+    return $found
+}
+
+proc eco_port_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        array unset visited
+        if {[regexp {^(isp_|scan_in\[[0-6]\])} $name]} {
+            lappend found {*}[eco_port_reach [$bterm getNet] forward visited]
+        } elseif {[regexp {^(rect_|scan_out\[[0-6]\])} $name]} {
+            lappend found {*}[eco_port_reach [$bterm getNet] backward visited]
+        }
+    }
+    return [lsort -unique $found]
+}
+
+set port_registers [eco_port_registers]
+puts "eco: [llength $port_registers] port registers"
 report_ports before $port_registers $latency $mean
 
 # Midway latency of one pin at the slow corner, as sign-off's helper reads it
@@ -90,23 +140,35 @@ proc pin_latency {pin} {
 # at their last-level buffers' inputs. A new leaf joins such a net at its nearest pin, so
 # the distance counts to that pin and not to the driver: the driver of the net that feeds
 # a register's own leaf may stand 400 um away while its leaves stand beside the register.
+# A clock gate adds its own delay of about 0.4 ns, so a gated register may also join a
+# net of the level above, whose pins lie 0.3 to 0.4 ns earlier: on the M level alone the
+# late gate of sign-off run 8 would stay 0.48 ns late by the estimate.
 set middles {}
+set uppers {}
 foreach net [$block getNets] {
     if {![regexp {^clock_(south|west|east)(_[0-9]+)+_net$} [$net getName]]} {
         continue
     }
     set time ""
+    set upper ""
     set places {}
     foreach iterm [$net getITerms] {
         set box [$iterm getBBox]
         lappend places [list [$box xMin] [$box yMin]]
-        set leaf [$iterm getInst]
-        if {$time eq "" && [$iterm isInputSignal] && [regexp {^clock_leaf_[0-9]+$} [$leaf getName]]} {
-            set time [pin_latency [get_pins "[$leaf getName]/A"]]
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {$time eq "" && [regexp {^clock_leaf_[0-9]+$} [$load getName]]} {
+            set time [pin_latency [get_pins "[$load getName]/A"]]
+        } elseif {$upper eq "" && [regexp {^clock_(south|west|east)(_[0-9]+)+$} [$load getName]]} {
+            set upper [pin_latency [get_pins "[$load getName]/A"]]
         }
     }
     if {$time ne ""} {
         lappend middles [list $net $places $time]
+    } elseif {$upper ne ""} {
+        lappend uppers [list $net $places $upper]
     }
 }
 
@@ -117,19 +179,44 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set port_radius [expr {round($eco_port_radius * $dbu)}]
 set moved 0
+# A gated register moves with its clock gate: the gate's clock input takes the new leaf,
+# and the estimate keeps the gate's delay and its output wire. The gate's other registers
+# move with it (in sign-off run 8 the four of a lane gate were 0.57 ns late together).
+set moved_gates {}
 foreach inst $port_registers {
-    set clock_pin [$inst findITerm CLK]
     set name "[timer_name $inst]/CLK"
-    if {![regexp {^clock_leaf_} [[[[$clock_pin getNet] getFirstOutput] getInst] getName]]} {
-        continue
-    }
     set error [expr {abs([dict get $latency $name] - $mean)}]
     if {$error <= $eco_port_tolerance} {
         continue
     }
-    lassign [$inst getLocation] x y
+    set clock_pin [$inst findITerm CLK]
+    set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+    set through 0.0
+    set sink $inst
+    if {[regexp {dlclkp} [[$driver getMaster] getName]]} {
+        if {[lsearch -exact $moved_gates $driver] >= 0} {
+            continue
+        }
+        lappend moved_gates $driver
+        set gate_clock [pin_latency [get_pins "[timer_name $driver]/CLK"]]
+        if {$gate_clock eq ""} {
+            continue
+        }
+        set through [expr {[dict get $latency $name] - $gate_clock}]
+        set clock_pin [$driver findITerm CLK]
+        set sink $driver
+        set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+    }
+    if {![regexp {^clock_leaf_} [$driver getName]]} {
+        continue
+    }
+    lassign [$sink getLocation] x y
     set nearby {}
-    foreach middle $middles {
+    set levels $middles
+    if {$sink ne $inst} {
+        lappend levels {*}$uppers
+    }
+    foreach middle $levels {
         lassign $middle net places time
         foreach place $places {
             lassign $place mx my
@@ -176,7 +263,7 @@ foreach inst $port_registers {
             if {$late eq "" || $early eq ""} {
                 continue
             }
-            set estimate [expr {$time + $late - $early}]
+            set estimate [expr {$time + $late - $early + $through}]
             if {abs($estimate - $mean) < $best_error} {
                 set best [list $cell $net]
                 set best_error [expr {abs($estimate - $mean)}]
@@ -214,6 +301,9 @@ puts "eco: $moved port registers on leaves of their own"
 foreach inst $port_registers {
     set name "[timer_name $inst]/CLK"
     set driver [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    if {[regexp {dlclkp} [[$driver getMaster] getName]]} {
+        set driver [[[[$driver findITerm CLK] getNet] getFirstOutput] getInst]
+    }
     if {abs([dict get $latency $name] - $mean) > $eco_port_tolerance && ![regexp {^clock_port_leaf_} [$driver getName]]} {
         puts [format "eco: %s %+.3f ns from the mean, left on %s" [$inst getName] \
             [expr {[dict get $latency $name] - $mean}] [$driver getName]]
