@@ -202,3 +202,13 @@ corner (hold) unless the row says otherwise.
      - 7.595 mm2 die, 1.470 mm2 cells
      - ``signoff_8.rst``, ``signoff.csv`` (written by ``signoff run --record``),
        ``reports_8.rst`` (layout reports, written by ``make report-excerpts``)
+   * - layout_34
+     - fa52d30 (ECO reaches every port register, moves late gated ones with their gate), on the routed database of signoff_8
+     - final, own reports; ``signoff run --only clocks,slack``
+     - +0.176 sign-off; +0.161 own report
+     - 0
+     - +0.0092 sign-off; +0.006 own report
+     - 0 router
+     - not run
+     - 7.595 mm2 die, 1.470 mm2 cells
+     - ``layout.csv``, ``layout_eco_gates.rst``
