@@ -73,3 +73,16 @@ register, 0.05 ns inside the bound. The tree pins over 0.40 ns rose from 61 to 6
 with the worst falling from 0.464 to 0.440 ns, and the trunk nets with a piece below
 met4 fell from 14 to 11; which pins and nets changed, and why, has not been compared
 net by net. Both stay listed misses of the layout reports.
+
+Own checks on layout 34
+-----------------------
+
+``make -k equiv equiv-bad scan-shift sim-reset check-handoff check-handoff-bad
+interface-timing`` on the final layout of layout 34, after ``make handoff`` (17
+minutes): the routed netlist is proved equivalent to the RTL with scan held off,
+the proof on the netlist with ten gates changed fails as it must (1,238 points found
+to differ), shift passes through all eight chains (27,434 flops), the four-state reset
+run passes, the three timing models and the abstract pass their check against flat
+timing and the DEF, the check fails as it must on the slowed arc and the moved pin,
+and the port timing was written at the three corners. ``make layout-reports`` fails on
+the insertion, slew and trunk targets of the table above, as in run 8.
