@@ -202,6 +202,17 @@ corner (hold) unless the row says otherwise.
      - 7.595 mm2 die, 1.470 mm2 cells
      - ``signoff_8.rst``, ``signoff.csv`` (written by ``signoff run --record``),
        ``reports_8.rst`` (layout reports, written by ``make report-excerpts``)
+   * - signoff_9
+     - 25e3093 (layout_32 as in signoff_8; the release candidate of 1.0)
+     - whole ``make signoff``
+     - +0.157; +0.151 own report on the same extraction
+     - 0
+     - +0.0077; +0.005 own report
+     - 0 router
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.470 mm2 cells
+     - ``signoff_9.rst``, ``signoff.csv`` (written by ``signoff run --record``, unchanged),
+       ``reports_9.rst`` (layout reports, written by ``make report-excerpts``)
    * - layout_34
      - fa52d30 (ECO reaches every port register, moves late gated ones with their gate), on the routed database of signoff_8
      - final, own reports; ``signoff run --only clocks,slack``
