@@ -18,8 +18,8 @@ Cause
   whose clock net a last-level buffer drives, and skipped gated ones.
 * The timer read the gate's clock input at 3.115 ns and its output at 3.511 ns
   (midway, ss, on the extraction of the final layout): the gate alone costs 0.40 ns,
-  and the M-level nets near it stand at 2.69 to 2.80 ns at their last-level buffers'
-  inputs. A buffer of its own on an M-level net can therefore take the gate's
+  and the M-level nets within 300 um of it leave their drivers at 2.69 to 2.80 ns.
+  A buffer of its own on an M-level net can therefore take the gate's
   registers to about 0.45 ns after the mean, and not nearer.
 
 Fix
