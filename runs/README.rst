@@ -213,6 +213,16 @@ corner (hold) unless the row says otherwise.
      - 7.595 mm2 die, 1.470 mm2 cells
      - ``signoff_9.rst``, ``signoff.csv`` (written by ``signoff run --record``, unchanged),
        ``reports_9.rst`` (layout reports, written by ``make report-excerpts``)
+   * - release_1.0
+     - 25e3093 (the clone and build of signoff_9)
+     - ``signoff run --release`` after the whole run
+     - +0.157
+     - 0
+     - +0.0077
+     - 0 router
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.470 mm2 cells
+     - ``release_1.0.rst``; SIGNOFF FAIL on the clocks check alone
    * - layout_34
      - fa52d30 (ECO reaches every port register, moves late gated ones with their gate), on the routed database of signoff_8
      - final, own reports; ``signoff run --only clocks,slack``

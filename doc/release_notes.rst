@@ -1,0 +1,72 @@
+===========================
+Sydney-SRE release notes
+===========================
+
+Release 1.0
+===========
+
+=====================  ==========================================================
+Release                1.0
+Release commit         25e3093 (2026-12-25), on the main line; these notes and
+                       the run records were committed after the runs
+Judged by              sign-off run 9, a whole ``make signoff`` from a clean clone
+                       of 25e3093 (run record ``runs/signoff_9.rst``), and the
+                       release run, ``signoff run signoff/sydney_sre.toml
+                       --release`` on the same checkout after it (run record
+                       ``runs/release_1.0.rst``)
+Verdicts               run 9: SIGNOFF OPEN; release run: SIGNOFF FAIL (29 checks passed, clocks failed)
+Signed off             no
+=====================  ==========================================================
+
+**Release 1.0 is not signed off.** It is released from the best routed database
+that had been through a whole sign-off run when the release runs began, with its
+misses listed:
+
+======================================  ===============  ================================
+Target                                   Limit            Release 1.0 (run 9)
+======================================  ===============  ================================
+Port registers from the mean clock       0.5 ns           0.571 ns: the last flop of scan
+arrival, ss (sign-off clocks check)                       chain 6, behind a lane clock
+                                                          gate (1 of 52 port registers)
+Clock-path slew at every tree pin, ss    0.40 ns          61 pins over, worst 0.464 ns
+(own layout reports)
+``clk_core`` insertion delay, ss (own)   4.0 ns           2.053 to 4.090 ns
+Trunk nets on met4 and met5 only (own)   nothing below    14 of 486 trunk nets with a
+                                         met4 but pin     piece over 10 um below met4
+                                         access
+======================================  ===============  ================================
+
+Everything else that the sign-off command and the project's own checks judge
+passed in run 9: function, coverage and mutants, equivalence of the RTL and of the
+routed netlist, crossings, structure, setup (+0.157 ns at ss) and hold (+0.0077 ns
+at ff) in both modes at every corner, slew, capacitance and fanout, register clock
+pin slew at tt, DRC and LVS, antennas, static IR drop (3.35 mV worst, 0.21%), power
+(257.9 mW, SRAMs estimated), the die-area goal, the committed hand-off views, scan
+shift through all eight chains and the four-state reset run.
+
+Contents
+========
+
+* RTL under ``rtl/``, the model and testbench under ``model/`` and ``tb/``, the
+  constraints under ``constraints/``, the layout flow under ``flow/`` and
+  ``scripts/``, and the tools' part under ``tools/``, all as at commit 25e3093.
+* Hand-off views: the abstract and the three timing models committed under
+  ``views/handoff`` at commit 25e3093; ``make handoff`` on a checkout of that
+  commit writes them with the GDS, the routed netlists, the parasitics per corner
+  and the constraints per mode and corner into ``build/handoff``.
+* Documents: the specification, the interface, the integration notes with the port
+  timing of run 9 (``doc/interface_timing.rst``), and the design review.
+
+To rebuild the release, check out 25e3093 and run ``make signoff``.
+
+The main line after 25e3093 changes the ECO (layout 34, run record "Gated port
+registers"): the late port register then reads 0.450 ns by sign-off's clocks check,
+with setup +0.176 ns and hold +0.0092 ns by its slack check. Layout 34 has had no
+whole sign-off run and is not part of release 1.0; its committed hand-off views
+differ from the release's.
+
+Known weaknesses
+================
+
+The README lists the known weaknesses of the design and the flow, and
+``signoff/pending`` the open items with their figures.
