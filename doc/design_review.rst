@@ -6,8 +6,11 @@ The plan was reviewed against the requirements alone, by working concrete cases
 through it and recomputing its budgets. Items R1 to R13 come from that review,
 items S1 to S4 from a second review of the paths between the units, and items
 T1 to T8 from a review of the second clock-tree plan (specification, sections
-Clock tree and Power grid) against the requirements. Each
-item changed the design as stated, and each names the testbench run, RTL
+Clock tree and Power grid) against the requirements, and items U1 to U8 from a
+review of the third clock-tree plan (specification, section Clock tree),
+given the requirements and the plan, with the sink positions of layout 34. Each
+item changed the design as stated (the U items changed the third plan, which
+was then tried and not kept), and each names the testbench run, RTL
 assertion or layout check that covers it. Their results are recorded with the
 runs.
 
@@ -239,4 +242,67 @@ runs.
        floorplan section said 183 um.
      - low
      - Figure corrected.
+     - none needed
+   * - U1
+     - P, D1 and D2 keep reaches of 780 to 880 um, and with five to nine copies
+       their nets carry 262 to 313 fF, which gives 0.41 to 0.48 ns of slew. The
+       0.35 ns saved on insertion buys nothing against the slew limit.
+     - high
+     - The plan states the conflict. Trunk nets of at most about 0.22 pF need a
+       fourth trunk level on the far branches, about 3.95 ns by the review's
+       stage model, so the plan was judged on the global route before any such
+       change.
+     - ``make trial-third-plan``: 150 pins over 0.35 ns, 79 of them D1 inputs
+   * - U2
+     - One west pin buffer drives every west D1 copy: 12 to 16 parts over the
+       2,631 sparse west loads, 313 to 343 fF, 0.48 to 0.53 ns of slew.
+     - high
+     - Not fixed, since the plan was not kept. The trial shows it: 12 D1 copies
+       on the west pin buffer's net, 0.431 ns at their inputs on the global
+       route.
+     - ``make trial-third-plan``
+   * - U3
+     - The gate of 3.55 ns on the global route means about 4.00 ns at
+       sign-off, and ten pins over 0.35 ns there are about 0.40 ns at sign-off.
+     - high
+     - Gate tightened to 3.35 ns and no pin over 0.35 ns.
+     - ``make groute-check`` and ``make trial-third-plan``
+   * - U4
+     - About 780 groups assumes full groups of 16. Cuts of the real loads give
+       880 to 950 groups, 199 D2 parts and 40 D1 parts, and D2 nets with up to
+       nine copies.
+     - medium
+     - The plan gives the counts of the trial (920 groups, 218 D2 parts, 42 D1
+       parts, 5 to 12 and 2 to 12 copies on the pin buffer and D1 nets).
+     - ``make trial-third-plan`` (its clock-tree log and database)
+   * - U5
+     - The leaf net to the far north-east group is 801 um with 55 to 64 fF of
+       gate pins, over the plan's "up to 700 um".
+     - low
+     - None in the plan, which was not kept; the global-route report reads
+       every leaf pin (14 gate and 2 register or SRAM clock pins over 0.35 ns).
+     - ``make trial-third-plan``
+   * - U6
+     - The ECO text hangs ``clkbuf_4`` cells on M-level nets, which the third
+       plan does not have, and a buffer on a leaf net would make it a trunk net
+       on normal rules.
+     - medium
+     - Not needed while the second plan stands. A tree without the M level
+       needs the ECO rewritten for D2 end points before it is taken further.
+     - none (plan not kept)
+   * - U7
+     - The specification said the slew script reads the tree against the
+       limit, where the requirements ask that ``make signoff`` fail on any pin
+       over it.
+     - medium
+     - Wording corrected. The layout reports already fail ``make signoff`` on
+       any tree pin over 0.40 ns at the slow corner, on register clock pins
+       over 0.15 ns at the typical corner and on insertion over 4.0 ns.
+     - layout reports in every ``make signoff`` (they failed in sign-off runs 8 and 9)
+   * - U8
+     - The sink count (12,480) and the far distance (about 3,500 um) were out
+       of date: 12,520 loads, 3,678 um to the north-east and 3,550 um to the
+       north-west.
+     - low
+     - Figures corrected.
      - none needed

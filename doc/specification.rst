@@ -1074,9 +1074,10 @@ Clock tree
 
 ``clk_core`` enters on the south edge at the foot of the 60 um channel between
 the west band and the store column (x = 1,546.75 um). Its sinks are the clock
-gates, the free registers and the SRAM clock pins, about 12,480 in all, over the
-whole core. The far ones sit about 3,500 um (Manhattan) from the pin, in the
-north-east of the east band and in the north-west corner of the west band, and
+gates, the free registers and the SRAM clock pins, 12,520 in all (layout 34),
+over the whole core. The far ones sit up to 3,680 um (Manhattan) from the pin
+in the north-east of the east band and 3,500 to 3,550 um in the north-west
+corner of the west band, and
 the pin cannot move closer to one corner without moving away from the other.
 
 Every sink is reached through the same levels, and each level both covers
@@ -1149,6 +1150,70 @@ and measured 4.05 to 5.43 ns. With the pin on the south edge, this outline and
 the kit's strongest clock buffer, the two limits cannot both be met by a tree
 of this kind, and the slew misses stay listed with their figures.
 
+Third plan: the last level at the trunk's end
+---------------------------------------------
+
+The second plan spends two levels on the last 700 um to a far register: the M
+level carries its part's branch 477 um to the group medians, and the L level
+(0.50 ns) fans out to the group. In the third plan the last-level buffers stand
+at the end point of the last trunk level, one for each group of at most 16
+gates, free registers or SRAM clock pins within 250 um, and each drives its
+group over a net on normal rules. The M level goes, so gated registers see six
+cells from the pin (P, D1, D2, L, G and the register) and free registers five.
+
+The fan-out that the M level gave must now come from the trunk levels. The
+12,520 loads of the last level make about 780 groups, and with six pin buffers
+each trunk level fans out about five ways, against about four in the second
+plan. Parts are therefore cut by count as well as by span: a D1 part holds at
+most 480 loads and a D2 part at most 96, and a part is cut where the pieces
+come out nearest the count. D2 parts span at most 500 um (half perimeter) and
+the trunk levels reach 750 um. The pin buffers are two for the south, one for
+the west and three for the east, so that no pin buffer drives more than about
+six D1 copies.
+
+The estimate below starts from the stages that sign-off's extraction gives the
+latest register of layout 34 (a lane register of group 17 in the north-east,
+4.066 ns), and replaces the M and L stages by one stage that drives 16 loads
+(about 37 fF) over up to 700 um of normal wire (about 0.2 fF/um). The gate then
+sees a slower edge (0.37 ns in place of 0.16 ns), which costs it about 0.1 ns:
+
+===========================  ================  ================
+Stage                        Second plan (ns)  Third plan (ns)
+===========================  ================  ================
+pin to the pin buffers       0.28              0.28
+P, with its wire             0.70              0.70
+D1                           0.72              0.72
+D2                           0.71              0.71
+M                            0.73              none
+L                            0.50              0.72
+G                            0.42              0.52
+**insertion**                **4.07**          **3.65**
+===========================  ================  ================
+
+This leaves 0.35 ns of the cap. Against it stand the extra copies on each trunk
+net (about 11 fF, or 0.015 ns of slew a stage) and the slew at the end of the
+longest leaf nets, about 0.37 ns. The plan is judged on the clock tree and the
+global route with the project's clock report. There the second plan (the
+tree of layouts 32 to 34) measured 3.62 ns and 10 pins over 0.35 ns, 0.45 ns
+and about 15 % in slew below what sign-off's extraction later read. The third
+plan goes on to detailed routing only if the global route gives at most
+3.35 ns (3.80 ns at sign-off) and no pin over 0.35 ns. ``make groute-check``
+and ``make trial-third-plan`` give these figures for the flow's tree and for
+the third plan, from the placed database.
+
+On the global route the third plan gave 1.89 to 3.43 ns, 0.19 ns below the
+second plan's 3.62 ns, but 150 pins over 0.35 ns (13 over 0.40 ns) against the
+second plan's 10, most of them at the inputs of D1 copies (79) and D2 copies
+(36). The fan-out that the M level carried now loads the trunk nets. The cuts
+gave 920 groups (not 780, since many hold fewer than 16 loads), 218 D2 parts
+and 42 D1 parts, so the pin buffers' nets carry 5 to 12 D1 copies (12 on the
+single west one) and the D1 nets 2 to 12 D2 copies, at the end of up to 750 um
+of trunk. Shorter trunk stages need a fourth trunk level on the far branches,
+which by the stage model of the review (item U1 in the design review) brings
+the insertion back to about 3.95 ns. The third plan thus misses the slew limit
+where it meets the cap, as the second did, and it was not taken to detailed
+routing (run record "Third clock-tree plan").
+
 Trunk nets are every net from the pin to the last buffer level, that is every
 clock net that drives a clock buffer. They take double width and double spacing
 and keep to met4 and met5. The nets that the last level drives (to gates,
@@ -1188,9 +1253,12 @@ also kept slack in hand at paths that met the margin gave 6,929 hold buffers in
 sign-off run 7 (2.02% of the cell area), of which 3,355 came after global
 routing, where only 13 paths missed the margin.
 
-A script on the final layout reads the slew at every clock-tree pin at each
-corner and mode against the 0.40 ns limit, and the insertion delay at ss, on
-the same extraction as sign-off.
+A script on the final layout reads, on the same extraction as sign-off, the slew
+at every pin of both clock trees (buffer inputs and outputs, clock gate inputs
+and outputs, register and SRAM clock pins, and the ECO's cells) at each corner
+and mode. ``make signoff`` fails on any of them over 0.40 ns at the slow corner,
+on a register clock pin over 0.15 ns at the typical corner, and on a ``clk_core``
+insertion over 4.0 ns at ss with the aging derate.
 
 ``HCLK`` clocks only the AHB slave and its side of the crossings in the south
 logic, and gets a small tree of its own there.
