@@ -2,24 +2,28 @@
 # the registers. Environment: LAYOUT_DB, CORNER_LIBS, SDC_FILE, REPORT, and SPEF for an
 # extracted (routed) layout, else the wires are estimated from the placement.
 
-set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
-foreach lib $::env(CORNER_LIBS) {
-    read_liberty $lib
-}
-read_db $::env(LAYOUT_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-} else {
-    estimate_parasitics -placement
+# A caller that has the design loaded, with its parasitics, sets design_loaded
+if {![info exists ::design_loaded]} {
+    set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
+    foreach lib $::env(CORNER_LIBS) {
+        read_liberty $lib
+    }
+    read_db $::env(LAYOUT_DB)
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+        read_spef $::env(SPEF)
+    } else {
+        estimate_parasitics -placement
+    }
 }
 
 # Limits: every pin of the tree (SLEW_LIMIT), register and macro clock pins alone
 # (SINK_SLEW_LIMIT); an empty one is not checked
 set slew_limit [expr {[info exists ::env(SLEW_LIMIT)] && $::env(SLEW_LIMIT) ne "" ? $::env(SLEW_LIMIT) : 1e9}]
 set sink_limit [expr {[info exists ::env(SINK_SLEW_LIMIT)] && $::env(SINK_SLEW_LIMIT) ne "" ? $::env(SINK_SLEW_LIMIT) : 1e9}]
+set list_length [expr {[info exists ::env(OVER_LIST)] ? $::env(OVER_LIST) : 20}]
 set tree_cells {__clkbuf_ __clkinv_ __buf_ __inv_ __bufinv_ __clkdlybuf __dlygate}
 
 proc tree_cell {ref} {
@@ -119,7 +123,7 @@ foreach clock_port {clk_core HCLK} {
     }
     if {$slew_limit < 1e9} {
         puts $out [format "%-9s %d pins over %.2f ns" $clock_port [llength $over] $slew_limit]
-        foreach item [lrange [lsort -real -decreasing -index 1 $over] 0 19] {
+        foreach item [lrange [lsort -real -decreasing -index 1 $over] 0 [expr {$list_length - 1}]] {
             puts $out [format "    %.3f  %s" [lindex $item 1] [lindex $item 0]]
         }
     }
