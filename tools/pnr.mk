@@ -215,3 +215,35 @@ check-floorplan-bad: $(LAYOUT_DIR)/placed.odb
 		$(LAYOUT_DIR)/placed.def > $(LAYOUT_DIR)/placed_bad.def
 	! python3 scripts/check_floorplan.py $(LAYOUT_DIR)/placed_bad.def $(LAYOUT_LEFS) > $(LAYOUT_DIR)/check_floorplan_bad.log
 	grep FAIL $(LAYOUT_DIR)/check_floorplan_bad.log
+
+# Clock tree judged at global route, before detailed routing: the flow's own tree, and
+# the third plan's, built from the placed database by the flow's clock-tree stage with
+# flow/third_plan.patch applied to a copy of flow/. Neither runs in make signoff.
+GROUTE_DIR ?= $(BUILD)/groute_check
+TRIAL_DIR ?= $(BUILD)/trial_third_plan
+groute_check_env = CLOCK_REPORT_SCRIPT=scripts/report_clock_tree.tcl CORNER_NAME=slow MODE_NAME=func \
+	SINK_SLEW_LIMIT= CORNER_LIBS="$(SLOW_LIB) $(SRAM_LIB)" FLOW_HOME=$(FLOW_HOME)
+
+groute-check: $(LAYOUT_DIR)/cts.odb
+	rm -rf $(GROUTE_DIR)
+	mkdir -p $(GROUTE_DIR)
+	$(layout_env) $(groute_check_env) CHECK_DIR=$(GROUTE_DIR) $(PNR) -exit flow/groute_check.tcl \
+		> $(GROUTE_DIR)/groute.log 2>&1 || { tail -30 $(GROUTE_DIR)/groute.log; exit 1; }
+	@head -n 4 $(GROUTE_DIR)/clock_0.40.rpt
+	@sed -n 4p $(GROUTE_DIR)/clock_0.35.rpt
+
+trial-third-plan: $(LAYOUT_DIR)/placed.odb
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_DIR)/flow
+	cp flow/*.tcl flow/third_plan.patch $(TRIAL_DIR)/flow/
+	cd $(TRIAL_DIR) && patch -s -p1 < flow/third_plan.patch
+	ln -s $(abspath $(LAYOUT_DIR)/placed.odb) $(TRIAL_DIR)/placed.odb
+	$(layout_env) LAYOUT_DIR=$(TRIAL_DIR) $(PNR) -exit $(TRIAL_DIR)/flow/cts.tcl > $(TRIAL_DIR)/cts.log 2>&1 || \
+		{ tail -30 $(TRIAL_DIR)/cts.log; exit 1; }
+	$(layout_env) LAYOUT_DIR=$(TRIAL_DIR) $(groute_check_env) CHECK_DIR=$(TRIAL_DIR) \
+		$(PNR) -exit $(TRIAL_DIR)/flow/groute_check.tcl > $(TRIAL_DIR)/groute.log 2>&1 || \
+		{ tail -30 $(TRIAL_DIR)/groute.log; exit 1; }
+	@head -n 4 $(TRIAL_DIR)/clock_0.40.rpt
+	@sed -n 4p $(TRIAL_DIR)/clock_0.35.rpt
+
+.PHONY: groute-check trial-third-plan
