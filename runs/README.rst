@@ -233,3 +233,13 @@ corner (hold) unless the row says otherwise.
      - not run
      - 7.595 mm2 die, 1.470 mm2 cells
      - ``layout.csv``, ``layout_eco_gates.rst``
+   * - layout_35
+     - fd129f7 with ``flow/third_plan.patch`` (third tree plan, no M level)
+     - clock tree and global route, ``make trial-third-plan``; own clock report on the router's estimate
+     - -0.10 before repair (global route estimate)
+     - not measured
+     - -0.09 before repair (global route estimate)
+     - 31 gcell edges over the adjusted capacity (second plan 45)
+     - not routed
+     - 7.595 mm2 die
+     - ``layout.csv``, ``layout_third_plan.rst``
