@@ -223,6 +223,16 @@ corner (hold) unless the row says otherwise.
      - 0 (KLayout), LVS clean
      - 7.595 mm2 die, 1.470 mm2 cells
      - ``release_1.0.rst``; SIGNOFF FAIL on the clocks check alone
+   * - signoff_10
+     - 41fff02 (layout_34: the ECO of fa52d30 on the route of signoff_8)
+     - whole ``make signoff``
+     - +0.176; +0.161 own report on the same extraction
+     - 0
+     - +0.0092; +0.006 own report
+     - 0 router
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.470 mm2 cells
+     - ``signoff_10.rst``, ``signoff.csv`` (written by ``signoff run --record``); SIGNOFF PASS, own layout reports fail
    * - layout_34
      - fa52d30 (ECO reaches every port register, moves late gated ones with their gate), on the routed database of signoff_8
      - final, own reports; ``signoff run --only clocks,slack``
