@@ -253,3 +253,13 @@ corner (hold) unless the row says otherwise.
      - not routed
      - 7.595 mm2 die
      - ``layout.csv``, ``layout_third_plan.rst``
+   * - layout_36
+     - c4931c4 with the change in ``layout_eco_lanes.rst`` (ECO leaves on the trunk lanes), on the routed database of signoff_8
+     - final, own reports; ``signoff run --only clocks,slack``
+     - +0.084 sign-off; -0.009 own report
+     - 0
+     - +0.0101 sign-off; +0.010 own report
+     - 0 router
+     - not run
+     - 7.595 mm2 die, 1.470 mm2 cells
+     - ``layout.csv``, ``layout_eco_lanes.rst``; clocks fail (one port register 0.517 ns), 8 trunk nets below met4

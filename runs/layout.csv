@@ -31,3 +31,4 @@ layout_32,94558,"as 31, hold repair of the paths that miss the 0.02 ns margin on
 layout_33,94558,"as 31, trunk layer range set before the ECO's route starts (experiment, same database as 31)",-0.084 (own report),-0.249,+0.056,0,0,62.9,2.12,2.04 to 4.10,77,0
 layout_34,94558,"as 32, ECO follows the port paths through any number of cells and moves a late gated register with its clock gate (flow of commit fa52d30, on the routed database of sign-off run 8)",+0.176 (sign-off; own report +0.161),0.00,+0.0092 (sign-off; own report +0.006),0,0,62.5,0.48,2.05 to 4.07,67,0
 layout_35,94558,"third plan: no M level, last-level buffers at the D2 end point (flow of commit fd129f7 with flow/third_plan.patch; clock tree and global route only, experiment, not kept)",-0.10 (global route estimate before repair),not measured,-0.09 (global route estimate before repair),not routed,not routed,62.0,not measured,1.89 to 3.43 (global route estimate),13 (global route estimate; 150 over 0.35 ns),not measured
+layout_36,94558,"as 34, the ECO places each new leaf on the trunk lane nearest its register (flow of commit c4931c4 with the change in the run record, on the routed database of sign-off run 8; experiment, not kept)",+0.084 (sign-off; own report -0.009),0.00 (sign-off; own report -0.009),+0.0101 (sign-off; own report +0.010),0,0,62.5,0.47,2.07 to 4.05,62,0
