@@ -2,6 +2,64 @@
 Sydney-SRE release notes
 ===========================
 
+Release 1.1
+===========
+
+=====================  ==========================================================
+Release                1.1
+Release commit         41fff02 (2026-12-25), on the main line; these notes and
+                       the run records were committed after the runs
+Judged by              sign-off run 10, a whole ``make signoff`` from a clean
+                       clone of 41fff02 (run record ``runs/signoff_10.rst``), and
+                       the release run, ``signoff run signoff/sydney_sre.toml
+                       --release`` on the same checkout after it (run record
+                       ``runs/release_1.1.rst``)
+Verdicts               run 10: SIGNOFF PASS (29 checks passed), own layout
+                       reports fail; release run: SIGNOFF PASS (30 passed)
+Signed off             by the sign-off command; not at three own targets
+=====================  ==========================================================
+
+**Release 1.1 passes the sign-off command but is not signed off at every
+target.** The command gave SIGNOFF PASS in run 10 and in the release run. Three
+clock-tree targets that the project's own layout reports measure are missed, and
+``make signoff`` fails on those reports.
+
+Release 1.1 differs from release 1.0 in the ECO alone (commit fa52d30, run record
+"Gated port registers"): the ECO follows the port paths through any number of cells
+and moves a late register behind a clock gate with its gate, so the last flop of scan
+chain 6 comes within 0.5 ns of the mean clock arrival and the clocks check passes.
+The RTL, constraints and the layout up to routing are those of release 1.0.
+
+It misses three targets of the project's own layout reports:
+
+======================================  ===============  ================================
+Target                                   Limit            Release 1.1 (run 10)
+======================================  ===============  ================================
+Clock-path slew at every tree pin, ss    0.40 ns          67 pins over, worst 0.440 ns
+(own layout reports)
+``clk_core`` insertion delay, ss (own)   4.0 ns           2.053 to 4.066 ns
+Trunk nets on met4 and met5 only (own)   nothing below    11 of 486 trunk nets with a
+                                         met4 but pin     piece over 10 um below met4
+                                         access
+======================================  ===============  ================================
+
+Three clock-tree plans have missed the first two (specification, section Clock tree;
+run record "Third clock-tree plan"). Everything else that the sign-off command and
+the project's own checks judge passed in run 10: function, coverage and mutants,
+equivalence of the RTL and of the routed netlist, crossings, structure, setup
+(+0.176 ns at ss) and hold (+0.0092 ns at ff) in both modes at every corner, the port
+registers within 0.5 ns of the mean clock arrival, slew, capacitance and fanout,
+register clock pin slew at tt, DRC and LVS, antennas, static IR drop (3.33 mV worst,
+0.21%), power (257.95 mW, SRAMs estimated), the die-area goal, the committed hand-off
+views, scan shift through all eight chains and the four-state reset run.
+
+Its contents are laid out as those of release 1.0 below, at commit 41fff02. The
+hand-off views committed under ``views/handoff`` at that commit are layout 34's. The
+integration notes at that commit carry the port timing of run 9, whose cells stand
+where those of run 10 stand; the figures of run 10 were written into them after the
+run (commit 87204b2). To rebuild the release, check out 41fff02 and run
+``make signoff``.
+
 Release 1.0
 ===========
 
@@ -61,9 +119,9 @@ To rebuild the release, check out 25e3093 and run ``make signoff``.
 
 The main line after 25e3093 changes the ECO (layout 34, run record "Gated port
 registers"): the late port register then reads 0.450 ns by sign-off's clocks check,
-with setup +0.176 ns and hold +0.0092 ns by its slack check. Layout 34 has had no
-whole sign-off run and is not part of release 1.0; its committed hand-off views
-differ from the release's.
+with setup +0.176 ns and hold +0.0092 ns by its slack check. Layout 34 is not part of
+release 1.0, and its committed hand-off views differ from the release's; release 1.1
+takes it.
 
 Known weaknesses
 ================

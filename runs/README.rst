@@ -263,3 +263,13 @@ corner (hold) unless the row says otherwise.
      - not run
      - 7.595 mm2 die, 1.470 mm2 cells
      - ``layout.csv``, ``layout_eco_lanes.rst``; clocks fail (one port register 0.517 ns), 8 trunk nets below met4
+   * - release_1.1
+     - 41fff02 (the clone and build of signoff_10)
+     - ``signoff run --release`` after the whole run
+     - +0.176
+     - 0
+     - +0.0092
+     - 0 router
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.470 mm2 cells
+     - ``release_1.1.rst``; SIGNOFF PASS, 30 checks
