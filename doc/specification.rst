@@ -1246,7 +1246,14 @@ a scan chain in the right window's bank 0 stayed 0.58 ns early, because the only
 M-level nets near it had their drivers over 300 um away. The ECO sets the trunk
 layer range again on the nets that it changes before its incremental route ends,
 but the router still took five of them below met4 in layout 31 (run record
-"ECO reach and hold repair").
+"ECO reach and hold repair"). The incremental route routes a touched trunk net
+again as a whole, and a branch to a leaf between the met5 lanes of the power grid
+has no met5 track at the trunk rule. The leaf of an early register therefore
+stands on the lane row nearest it, within 70 um and off the macros, and its leaf
+net (on normal rules) runs on to the register. A late register's leaf stays
+beside it, because the longer leaf net costs time that the move must gain (layout
+36). In layout 37 this left three touched trunk nets below met4, against six in
+layout 34 (run record "ECO leaves on the trunk lanes").
 
 Hold repair pads only the paths that miss the 0.02 ns hold margin. Padding that
 also kept slack in hand at paths that met the margin gave 6,929 hold buffers in

@@ -172,9 +172,61 @@ foreach net [$block getNets] {
     }
 }
 
-# A port register far from the mean gets a leaf of its own beside it: a clock buffer or
-# a clock delay cell, on a net of the level above nearby, whichever pair the timer puts nearest the
-# mean. Moving it onto a far leaf instead lengthened that leaf's wire and broke the
+# Trunk lanes: rows where the power grid leaves out a met5 pair. Only there can a branch
+# at the trunk rule run across on met5; elsewhere the incremental route took the whole
+# changed trunk net to met1 to met3 (layout 34).
+set lane_rows {}
+set strap_rows {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "met5" && [$sbox getDX] > [$sbox getDY]} {
+                lappend strap_rows [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            }
+        }
+    }
+}
+set strap_rows [lsort -integer -unique $strap_rows]
+foreach low [lrange $strap_rows 0 end-1] high [lrange $strap_rows 1 end] {
+    if {$high - $low >= round($clock_lane_gap * $dbu)} {
+        lappend lane_rows [expr {($low + $high) / 2}]
+    }
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]
+    }
+}
+puts "eco: [llength $lane_rows] trunk lanes"
+
+# The lane row nearest a register, off the macros and within the snap distance, for its leaf
+proc leaf_place {x y} {
+    global lane_rows macro_boxes clock_lane_snap dbu
+    set best $y
+    set best_distance [expr {round($clock_lane_snap * $dbu)}]
+    foreach lane $lane_rows {
+        set distance [expr {abs($lane - $y)}]
+        if {$distance > $best_distance} {
+            continue
+        }
+        set free 1
+        foreach {x0 y0 x1 y1} $macro_boxes {
+            if {$x > $x0 - 5 * $dbu && $x < $x1 + 5 * $dbu && $lane > $y0 - 5 * $dbu && $lane < $y1 + 5 * $dbu} {
+                set free 0
+            }
+        }
+        if {$free} {
+            set best $lane
+            set best_distance $distance
+        }
+    }
+    return [list $x $best]
+}
+
+# A port register far from the mean gets a leaf of its own on the trunk lane nearest it:
+# a clock buffer or a clock delay cell, on a net of the level above nearby, whichever pair
+# the timer puts nearest the mean. Moving it onto a far leaf instead lengthened that leaf's wire and broke the
 # 150 ps register pin slew at the typical corner.
 global_route -start_incremental
 set port_radius [expr {round($eco_port_radius * $dbu)}]
@@ -211,6 +263,14 @@ foreach inst $port_registers {
         continue
     }
     lassign [$sink getLocation] x y
+    # A late register's leaf stays beside it: the lane's longer leaf net would cost the
+    # time that the move must gain (layout 36)
+    if {[dict get $latency $name] > $mean} {
+        set leaf_x $x
+        set leaf_y $y
+    } else {
+        lassign [leaf_place $x $y] leaf_x leaf_y
+    }
     set nearby {}
     set levels $middles
     if {$sink ne $inst} {
@@ -234,7 +294,7 @@ foreach inst $port_registers {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $eco_port_leaf_cells 0]] "clock_port_leaf_[incr moved]"]
     set leaf_net [odb::dbNet_create $block "clock_port_leaf_${moved}_net"]
     $leaf_net setSigType CLOCK
-    $buffer setLocation $x $y
+    $buffer setLocation $leaf_x $leaf_y
     $buffer setPlacementStatus PLACED
     $old setDoNotTouch 0
     $clock_pin disconnect
