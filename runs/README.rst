@@ -273,3 +273,13 @@ corner (hold) unless the row says otherwise.
      - 0 (KLayout), LVS clean
      - 7.595 mm2 die, 1.470 mm2 cells
      - ``release_1.1.rst``; SIGNOFF PASS, 30 checks
+   * - layout_37
+     - 5b014ed (ECO leaves of early port registers on the trunk lanes), on the routed database of signoff_8
+     - final, own reports; ``signoff run --only clocks,slack``
+     - +0.122 sign-off; -0.004 own report
+     - 0
+     - +0.0105 sign-off; -0.024 own report at ss
+     - 0 router
+     - not run
+     - 7.595 mm2 die, 1.470 mm2 cells
+     - ``layout.csv``, ``layout_eco_lanes.rst``; clocks and slack pass, 7 trunk nets below met4

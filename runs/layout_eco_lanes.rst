@@ -5,7 +5,8 @@ Layout 34 (sign-off run 10) leaves 11 of 486 trunk nets with a piece below met4.
 of them are M-level or upper nets that the ECO touched when it hung a port register's
 own leaf on them, and five are short pieces that the detailed router left in the
 route of run 8, before any ECO. Layout 36 tries a fix of the first six on the routed
-database of run 8 (the same as layout 34's) and is not kept.
+database of run 8 (the same as layout 34's) and is not kept; layout 37, its second
+form, is kept on the main line after release 1.1.
 
 Cause
 -----
@@ -151,6 +152,47 @@ still fail (``clock_west_1_1_1_net``, ``clock_west_7_5_2_net`` and
 registers. Neither cause was traced further, nor the worst setup path, which lost
 0.09 ns at sign-off.
 
-The change is not kept: a next try keeps late registers at their own place, measures
-the leaf net's wire in the estimate, and gives the registers far from a lane a leaf
-beside the trunk net's nearest pin instead.
+The change as it stands is not kept.
+
+Second form: late registers keep their place
+--------------------------------------------
+
+Layout 37 places only the leaves of early registers on the lanes; the leaf of a
+register that is later than the mean stays beside it, as in layout 34, because the
+longer leaf net costs the time that its move must gain. This is commit 5b014ed
+(``flow/eco.tcl``), run as layout 36 was, with the own layout reports and ``signoff
+run --only clocks,slack``.
+
+=======================================  ===================  ===================
+Figure                                   Layout 34 (run 10)   Layout 37
+=======================================  ===================  ===================
+trunk nets with a piece below met4       11 of 486            7 of 486
+of them touched by the ECO               6                    3
+``clk_core`` insertion, ss (ns)          2.053 to 4.066       2.067 to 4.034
+tree pins over 0.40 ns                   67                   57
+setup, ss (sign-off, ns)                 +0.176               +0.122
+hold, ff (sign-off, ns)                  +0.0092              +0.0105
+port registers over 0.5 ns (sign-off)    0 of 52              0 of 52
+port registers given a leaf              51                   51
+hold buffers                             0.48%                0.47%
+=======================================  ===================  ===================
+
+Lines from the reports::
+
+    486 trunk nets, 7 with a piece below met4 over 10.0 um, no trunk rule or no met4/met5
+    clk_core  insertion 2.067 to 4.034 ns, mean 3.169 ns
+    clk_core  57 pins over 0.40 ns
+    PASS  slack        48 of 48 items passed, 609 s
+    PASS  clocks       16 of 16 items passed, 988 s
+
+The late flop of scan chain 6 moved with its gate as in layout 34. The touched nets
+that still fail are ``clock_west_1_1_1_net`` (eleven sequencer registers, 117 um below
+met4), ``clock_west_1_2_2_net`` (81 um) and ``clock_east_2_1_1_net`` (15 um); the
+other four are the detailed router's pieces of 11 to 25 um from before the ECO.
+
+The project's own timing report, on the same extraction, reads setup -0.004 ns at ss
+(its path was not read) and hold -0.024 ns at ss on ``isp_left_pixel[6]`` into
+``u_sequencer.left_q[6]``, whose leaf now stands on a lane; sign-off's slack check
+passed setup and hold at every corner. The
+difference between the two readings was not traced. DRC, LVS and the other sign-off
+checks have not run on layout 37; a whole run is still to judge it.
