@@ -67,6 +67,17 @@ global_route -end_incremental
 if {$count > 0} {
     detailed_route -output_drc $layout_dir/antenna_drc.rpt -droute_end_iter 64
 }
+
+# Trunk nets that the router took below met4 routed again (flow/trunks.tcl), where the
+# mend is on
+source [file join [file dirname [info script]] trunks.tcl]
+if {$trunk_mend_rounds > 0} {
+    foreach {layer adjustment} $global_route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    layout_hook before_route
+    mend_trunks $trunk_mend_rounds
+}
 check_antennas -report_file $layout_dir/antenna_eco.rpt
 
 write_db $layout_dir/antenna.odb

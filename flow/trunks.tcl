@@ -1,0 +1,125 @@
+# Trunk mend: the trunk nets that the trunk report fails (a piece below met4 longer than
+# a pin access) are routed again, first and on their guides' layers, until none fails or
+# a round gains nothing. A round that leaves more failing nets, or any routing violation,
+# is taken back. The report is the project's own (scripts/report_trunks.py), read on
+# this session's layout written as DEF.
+#
+# A clock delay cell's input has 0.213 um2 of gate, a quarter of a clkbuf_16's, so a met4
+# branch of some 50 um to it alone breaks the antenna ratio of 400, and the router cures
+# that by a jumper down to met1 to met3 (layout 37: three trunk nets that the ECO gave
+# such leaves, with 15 to 117 um there). In each round a failing net first gets a diode
+# beside each delay cell input that it drives and that has none, whose diffusion raises
+# the limit about sevenfold; a round taken back takes its diodes back too.
+
+# Rounds of the mend, each on a new seed of the router. The flow leaves it off: in layout
+# 40 it took the trunk nets below met4 from 7 to 3 but moved the insertion delay from
+# 4.034 to 4.109 ns and own hold at ss from -0.024 to -0.081 ns (run record "Trunk
+# mend"). make trial-trunk-mend runs it with TRUNK_MEND_ROUNDS=6.
+set trunk_mend_rounds [expr {[info exists ::env(TRUNK_MEND_ROUNDS)] ? $::env(TRUNK_MEND_ROUNDS) : 0}]
+set ::trunk_report_script [file normalize [file join [file dirname [info script]] .. scripts report_trunks.py]]
+
+proc trunk_failures {tag} {
+    global layout_dir tech_lef
+    set def $layout_dir/$tag.def
+    set report $layout_dir/$tag.rpt
+    write_def $def
+    # The report exits 1 when a net fails; it must still have written its summary line
+    catch {exec python3 $::trunk_report_script $def --tech-lef $tech_lef --out $report}
+    file delete $def
+    set in [open $report]
+    set text [read $in]
+    close $in
+    if {![regexp {\n([0-9]+) trunk nets, ([0-9]+) with a piece below} $text -> total count]} {
+        error "trunks: no summary line in $report"
+    }
+    set nets {}
+    set ::trunk_nets {}
+    foreach line [split $text \n] {
+        if {[regexp {^FAIL (\S+):} $line -> net]} {
+            lappend nets $net
+        }
+        if {[regexp {^(ok|FAIL) +(\S+):} $line -> verdict net]} {
+            lappend ::trunk_nets $net
+        }
+    }
+    if {[llength $nets] != $count} {
+        error "trunks: $report lists [llength $nets] failing nets against its count of $count"
+    }
+    puts "trunks: $tag, $count of $total trunk nets fail: $nets"
+    return $nets
+}
+
+proc trunk_diodes {nets} {
+    global antenna_diode
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $antenna_diode]
+    set diodes {}
+    foreach name $nets {
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![regexp {__clkdlybuf} [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            set name "clock_trunk_diode_[[$iterm getInst] getName]"
+            if {[$block findInst $name] ne "NULL"} {
+                continue
+            }
+            set diode [odb::dbInst_create $block $master $name]
+            $net setDoNotTouch 0
+            [$diode findITerm DIODE] connect $net
+            $net setDoNotTouch 1
+            $diode setLocation [[$iterm getBBox] xMin] [[$iterm getBBox] yMin]
+            $diode setPlacementStatus PLACED
+            lappend diodes $diode
+        }
+    }
+    # Only the diodes move in legalisation
+    if {[llength $diodes]} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement
+    }
+    puts "trunks: [llength $diodes] diodes beside clock delay cell inputs"
+}
+
+proc mend_trunks {rounds} {
+    global layout_dir
+    set block [ord::get_db_block]
+    set failing [trunk_failures trunks_0]
+    for {set round 1} {$round <= $rounds && [llength $failing]} {incr round} {
+        begin_trial
+        global_route -start_incremental
+        trunk_diodes $failing
+        foreach name $failing {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        set drc $layout_dir/trunks_$round.drc
+        # Every trunk net goes first, so that the router moves signal wires to make way
+        # and not the sound trunks, whose moves changed the insertion delay by up to
+        # 0.16 ns in trials
+        detailed_route -first_nets $::trunk_nets -no_timing -or_seed $round -output_drc $drc -droute_end_iter 64
+        set now [trunk_failures trunks_$round]
+        if {[file size $drc] == 0 && [llength $now] < [llength $failing]} {
+            end_trial -keep
+            set failing $now
+            puts "trunks: round $round kept"
+        } else {
+            end_trial -undo
+            puts "trunks: round $round taken back ([llength $now] failing, routing violations file [file size $drc] bytes)"
+        }
+    }
+    puts "trunks: [llength $failing] trunk nets left failing: $failing"
+}
