@@ -59,7 +59,7 @@ $(eval $(call layout_stage,eco,eco,$(call layout_db,route,routed) \
 	$(LAYOUT_DIR)/routed_slow.spef:$(LAYOUT_DIR)/spef_routed_slow.inputs \
 	$(LAYOUT_DIR)/routed_fast.spef:$(LAYOUT_DIR)/spef_routed_fast.inputs,clock_ports))
 $(eval $(call layout_stage,antenna,antenna,$(call layout_db,eco,eco) \
-	$(LAYOUT_DIR)/antenna_pins.txt:$(LAYOUT_DIR)/antenna_check.inputs,))
+	$(LAYOUT_DIR)/antenna_pins.txt:$(LAYOUT_DIR)/antenna_check.inputs scripts/report_trunks.py,trunks))
 $(eval $(call layout_stage,final,final,$(call layout_db,antenna,antenna),))
 
 $(LAYOUT_DIR)/eco.def: $(LAYOUT_DIR)/eco.odb ;
@@ -246,4 +246,36 @@ trial-third-plan: $(LAYOUT_DIR)/placed.odb
 	@head -n 4 $(TRIAL_DIR)/clock_0.40.rpt
 	@sed -n 4p $(TRIAL_DIR)/clock_0.35.rpt
 
-.PHONY: groute-check trial-third-plan
+# The trunk mend (flow/trunks.tcl) on the ECO's layout in a folder of its own: the antenna
+# stage with TRUNK_MEND_ROUNDS=6, the finish, the slow extraction, and the slow clock,
+# timing and trunk reports in function mode. Not part of make signoff.
+TRUNK_TRIAL_DIR ?= $(BUILD)/trial_trunk_mend
+trunk_trial_env = $(layout_env) LAYOUT_DIR=$(TRUNK_TRIAL_DIR)
+trunk_trial_report = LAYOUT_DB=$(TRUNK_TRIAL_DIR)/final.odb $(call $(1),slow_func) SPEF=$(TRUNK_TRIAL_DIR)/final_slow.spef
+
+trial-trunk-mend: $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/antenna_pins.txt $(SRAM_LEF)
+	rm -rf $(TRUNK_TRIAL_DIR)
+	mkdir -p $(TRUNK_TRIAL_DIR)
+	ln -s $(abspath $(LAYOUT_DIR)/eco.odb) $(TRUNK_TRIAL_DIR)/eco.odb
+	$(trunk_trial_env) TRUNK_MEND_ROUNDS=6 $(PNR) -exit flow/antenna.tcl > $(TRUNK_TRIAL_DIR)/antenna.log 2>&1 || \
+		{ tail -30 $(TRUNK_TRIAL_DIR)/antenna.log; exit 1; }
+	$(trunk_trial_env) $(PNR) -exit flow/final.tcl > $(TRUNK_TRIAL_DIR)/final.log 2>&1 || \
+		{ tail -30 $(TRUNK_TRIAL_DIR)/final.log; exit 1; }
+	LAYOUT_DEF=$(TRUNK_TRIAL_DIR)/final.def SRAM_LEF=$(SRAM_LEF) SPEF=$(TRUNK_TRIAL_DIR)/final_slow.spef \
+		RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+		$(OPENROAD) -no_init -exit scripts/extract_spef.tcl > $(TRUNK_TRIAL_DIR)/spef.log 2>&1 || \
+		{ tail -20 $(TRUNK_TRIAL_DIR)/spef.log; exit 1; }
+	$(call trunk_trial_report,clock_report_env) REPORT=$(TRUNK_TRIAL_DIR)/clock_slow_func.rpt \
+		$(PNR) -exit scripts/report_clock_tree.tcl > $(TRUNK_TRIAL_DIR)/clock.log 2>&1 || \
+		{ tail -20 $(TRUNK_TRIAL_DIR)/clock.log; exit 1; }
+	$(call trunk_trial_report,report_env) REPORT=$(TRUNK_TRIAL_DIR)/timing_slow_func.rpt \
+		$(PNR) -exit scripts/report_timing.tcl > $(TRUNK_TRIAL_DIR)/timing.log 2>&1 || \
+		{ tail -20 $(TRUNK_TRIAL_DIR)/timing.log; exit 1; }
+	python3 scripts/report_trunks.py $(TRUNK_TRIAL_DIR)/final.def --tech-lef $(SKY130HD)/lef/sky130_fd_sc_hd.tlef \
+		--out $(TRUNK_TRIAL_DIR)/trunks.rpt || true
+	@grep "^trunks:" $(TRUNK_TRIAL_DIR)/antenna.log | grep -v diodes
+	@sed -n 2,4p $(TRUNK_TRIAL_DIR)/clock_slow_func.rpt
+	@sed -n 2,3p $(TRUNK_TRIAL_DIR)/timing_slow_func.rpt
+	@tail -1 $(TRUNK_TRIAL_DIR)/trunks.rpt
+
+.PHONY: groute-check trial-third-plan trial-trunk-mend
