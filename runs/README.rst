@@ -283,3 +283,33 @@ corner (hold) unless the row says otherwise.
      - not run
      - 7.595 mm2 die, 1.470 mm2 cells
      - ``layout.csv``, ``layout_eco_lanes.rst``; clocks and slack pass, 7 trunk nets below met4
+   * - layout_38
+     - 8d23792 with signals kept to met1 to met4, from the floorplan
+     - route, ECO; trunk report
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 7.595 mm2 die
+     - ``layout.csv``, ``layout_trunk_mend.rst``; 15 of 466 trunk nets below met4 after the route, 20 after the ECO; not kept
+   * - layout_39
+     - 8d23792 with a diode beside each ECO leaf and the first form of the trunk mend, on the routed database of layout_37
+     - final, own reports
+     - -0.010 own report
+     - -0.010 own report
+     - +0.006 own report at ff, +0.036 at ss
+     - 0 router
+     - not run
+     - 7.595 mm2 die, 1.471 mm2 cells
+     - ``layout.csv``, ``layout_trunk_mend.rst``; 2 trunk nets below met4, insertion up to 4.197 ns; not kept
+   * - layout_40
+     - 0330e1f, ``make trial-trunk-mend`` on the ECO database of layout_37
+     - final, own reports at ss (and at tt and ff in the work tree)
+     - -0.036 own report
+     - -0.036 own report
+     - -0.014 own report at ff, -0.081 at ss
+     - 0 router
+     - not run
+     - 7.595 mm2 die, 1.470 mm2 cells
+     - ``layout.csv``, ``layout_trunk_mend.rst``; 3 trunk nets below met4, insertion up to 4.109 ns; not kept
