@@ -37,15 +37,15 @@ assumed to be driven by a ``sky130_fd_sc_hd__buf_4`` (the two clocks by a
 Every ``isp_*`` input goes straight into a register and every ``rect_*``
 output comes straight from one, but the placer keeps these registers near the
 logic that they feed or that feeds them, not at the pins. In the layout of
-sign-off run 10 (release 1.1, whose cells stand where those of runs 8 and 9 stood) the
+sign-off run 11 (layout 37, whose registers stand where those of runs 8 to 10 stood) the
 pixel input registers stand about 230 um from the west edge,
 the frame and line sync registers about 1.4 mm from it, and the output registers
 1.55 to 1.73 mm from the east edge, so the wire inside the block takes part of
 each cycle (about 2.7 ns of the output path at ss). The port timing below gives
 what is left of each budget.
 
-The figures in these notes are those of release 1.1 (sign-off run 10, commit
-41fff02).
+The figures in these notes are those of sign-off run 11 (commit 8d23792, layout
+37).
 
 Port timing of the layout
 =========================

@@ -1263,9 +1263,9 @@ a trunk mend after the last route (``flow/trunks.tcl``): the failing trunk nets 
 those diodes and are routed again first, on a new router seed each round, and a
 round is kept only if fewer nets fail on a clean route. On layout 37 it left 3 of 486
 nets below met4, but it moved trunk nets on the way to the latest registers and the
-insertion rose from 4.034 to 4.109 ns (layout 40), so the flow leaves it off; the
-remaining nets have their pins in the mid-height channel's central rows, whose met5
-tracks the root points' trunks fill (run record "Trunk mend").
+insertion rose from 4.034 to 4.109 ns (layout 40), so the flow leaves it off. Two of the
+three nets left have all their pins in the mid-height channel's central rows, whose
+met5 tracks the root points' trunks fill (run record "Trunk mend").
 
 Hold repair pads only the paths that miss the 0.02 ns hold margin. Padding that
 also kept slack in hand at paths that met the margin gave 6,929 hold buffers in

@@ -283,6 +283,16 @@ corner (hold) unless the row says otherwise.
      - not run
      - 7.595 mm2 die, 1.470 mm2 cells
      - ``layout.csv``, ``layout_eco_lanes.rst``; clocks and slack pass, 7 trunk nets below met4
+   * - signoff_11
+     - 8d23792 (layout_37: the ECO of 5b014ed on the route of signoff_8)
+     - whole ``make signoff``
+     - +0.122; -0.004 own report on the same extraction
+     - 0
+     - +0.0105; +0.011 own report at ff, -0.024 at ss
+     - 0 router
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.470 mm2 cells
+     - ``signoff_11.rst``, ``signoff.csv`` (written by ``signoff run --record``); SIGNOFF PASS, own layout reports fail
    * - layout_38
      - 8d23792 with signals kept to met1 to met4, from the floorplan
      - route, ECO; trunk report

@@ -47,9 +47,9 @@ diodes have all their pins in the central rows of the mid-height channel (y = 1,
 to 1,120 um), where the root points' trunks already fill the met5 tracks. Their route
 guides hold met1 and met3 for every run across; ``clock_east_2_1_3_net`` (a driver and
 five leaves at x = 1,956 to 2,059 um, two port leaves at 1,708 and 1,735 um) came out
-with 339 um on met1 and nothing on met4 or met5. The router pieces of layout 37 are of
-a kind: ``clock_east_11_3_2_net`` runs 280 um up on met2 between met4 straps 12 um
-apart, where a global route of that net alone gives met4 for the run up.
+with 339 um on met1 and nothing on met4 or met5. Of the router pieces of layout 37,
+``clock_east_11_3_2_net`` runs 280 um up on met2 between met4 straps 12 um apart, where
+a global route of that net alone gives met4 for the run up.
 
 **The router moves sound clock wires.** A route of a few nets moves their neighbours
 too, among them the upper trunk nets. Listing every trunk net as one to route first
