@@ -8,8 +8,13 @@ foreach lib $::env(CORNER_LIBS) {
 }
 read_db $::env(LAYOUT_DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# The parasitics come before the constraints, as in sign-off: the port budgets take their
+# reference register (the one nearest the mean clock arrival) when the constraints are
+# read. Without parasitics this report took one about 0.6 ns early and read hold
+# -0.024 ns at ss on isp_left_pixel[6], where sign-off's worst hold at ss is +0.58 ns;
+# in this order it reads +0.125 ns at ss on the same layout (layout 37, sign-off run 11)
 read_spef $::env(SPEF)
+read_sdc $::env(SDC_FILE)
 
 set out [open $::env(REPORT) w]
 puts $out "timing at $::env(CORNER_NAME), mode $::env(MODE_NAME), extracted"
