@@ -13,7 +13,7 @@
 
 # Rounds of the mend, each on a new seed of the router. The flow leaves it off: in layout
 # 40 it took the trunk nets below met4 from 7 to 3 but moved the insertion delay from
-# 4.034 to 4.109 ns and own hold at ss from -0.024 to -0.081 ns (run record "Trunk
+# 4.034 to 4.109 ns and own hold at ff from +0.011 to -0.014 ns (run record "Trunk
 # mend"). make trial-trunk-mend runs it with TRUNK_MEND_ROUNDS=6.
 set trunk_mend_rounds [expr {[info exists ::env(TRUNK_MEND_ROUNDS)] ? $::env(TRUNK_MEND_ROUNDS) : 0}]
 set ::trunk_report_script [file normalize [file join [file dirname [info script]] .. scripts report_trunks.py]]

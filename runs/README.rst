@@ -288,7 +288,7 @@ corner (hold) unless the row says otherwise.
      - whole ``make signoff``
      - +0.122; -0.004 own report on the same extraction
      - 0
-     - +0.0105; +0.011 own report at ff, -0.024 at ss
+     - +0.0105; +0.011 own report at ff, +0.125 at ss (the report's order of commit 72daa83)
      - 0 router
      - 0 (KLayout), LVS clean
      - 7.595 mm2 die, 1.470 mm2 cells
@@ -308,7 +308,7 @@ corner (hold) unless the row says otherwise.
      - final, own reports
      - -0.010 own report
      - -0.010 own report
-     - +0.006 own report at ff, +0.036 at ss
+     - +0.006 own report at ff, +0.149 at ss
      - 0 router
      - not run
      - 7.595 mm2 die, 1.471 mm2 cells
@@ -318,7 +318,7 @@ corner (hold) unless the row says otherwise.
      - final, own reports at ss (and at tt and ff in the work tree)
      - -0.036 own report
      - -0.036 own report
-     - -0.014 own report at ff, -0.081 at ss
+     - -0.014 own report at ff, +0.081 at ss
      - 0 router
      - not run
      - 7.595 mm2 die, 1.470 mm2 cells

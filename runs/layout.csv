@@ -34,5 +34,5 @@ layout_35,94558,"third plan: no M level, last-level buffers at the D2 end point 
 layout_36,94558,"as 34, the ECO places each new leaf on the trunk lane nearest its register (flow of commit c4931c4 with the change in the run record, on the routed database of sign-off run 8; experiment, not kept)",+0.084 (sign-off; own report -0.009),0.00 (sign-off; own report -0.009),+0.0101 (sign-off; own report +0.010),0,0,62.5,0.47,2.07 to 4.05,62,0
 layout_37,94558,"as 34, the ECO places the new leaf of an early port register on the trunk lane nearest it; late registers keep theirs beside them (flow of commit 5b014ed, on the routed database of sign-off run 8)",+0.122 (sign-off; own report -0.004),0.00 (sign-off; own report -0.004),+0.0105 (sign-off; own report +0.011 at ff and -0.024 at ss),0,0,62.5,0.47,2.07 to 4.03,57,0
 layout_38,94558,"as 37 with signal nets kept to met1 to met4 in every stage, from the floorplan (experiment, not kept)",+0.08 (route stage's estimate),0.00 (route stage's estimate),+0.02 (route stage's estimate),not measured,not measured,62,not measured,not measured,not measured,not measured
-layout_39,94558,"as 37 with a diode beside each new ECO leaf and the first form of the trunk mend after the last route (experiment, not kept)",-0.010 (own report),-0.010 (own report),+0.006 (own report; +0.036 at ss),0,0,62.5,0.49,2.07 to 4.20,75,0
-layout_40,94558,"as 37 with the trunk mend after the last route (make trial-trunk-mend, commit 0330e1f; experiment, not kept)",-0.036 (own report),-0.036 (own report),-0.014 (own report; -0.081 at ss),0,0,62.5,0.47,2.07 to 4.11,68,0
+layout_39,94558,"as 37 with a diode beside each new ECO leaf and the first form of the trunk mend after the last route (experiment, not kept)",-0.010 (own report),-0.010 (own report),+0.006 (own report; +0.149 at ss),0,0,62.5,0.49,2.07 to 4.20,75,0
+layout_40,94558,"as 37 with the trunk mend after the last route (make trial-trunk-mend, commit 0330e1f; experiment, not kept)",-0.036 (own report),-0.036 (own report),-0.014 (own report; +0.081 at ss),0,0,62.5,0.47,2.07 to 4.11,68,0

@@ -141,14 +141,18 @@ trunk nets with a piece below met4      7 of 486     2 of 486     3 of 486
 tree pins over 0.40 ns, ss              57           75           68
 worst tree pin slew, ss (ns)            0.462        0.460        0.465
 setup, ss (own report, ns)              -0.004       -0.010       -0.036
-hold, ss (own report, ns)               -0.024       +0.036       -0.081
+hold, ss (own report, ns)               +0.125       +0.149       +0.081
 hold, ff (own report, ns)               +0.011       +0.006       -0.014
 hold buffers (% of cell area)           0.47         0.49         0.47
 =====================================  ===========  ===========  ===========
 
-The own report read setup -0.004 ns and hold -0.024 ns at ss on layout 37 where
-sign-off's slack check read +0.122 and +0.0105 ns; the own hold of layout 40 at ss
-was not traced to its path. Each fix moves trunk nets that the insertion and the slew
+The hold figures are those of the own report in its present order, with the
+parasitics read before the constraints (commit 72daa83); in the former order, with
+the port budgets' reference register taken before the parasitics, it read -0.024,
++0.036 and -0.081 ns at ss. Sign-off read setup +0.122 ns and hold +0.0105 ns on
+layout 37; on the own report's worst setup path of layout 37 (-0.004 ns) two
+full-adder stages read 0.16 ns slower than in sign-off. Layout 40's hold miss at ff is inside lane group
+20 of the east band, whose clock the mend's routes moved. Each fix moves trunk nets that the insertion and the slew
 limit depend on, and the cap and the slew limit are already missed in layout 37; the
 flow keeps layout 37 and leaves the mend off (``TRUNK_MEND_ROUNDS`` unset).
 

@@ -85,8 +85,15 @@ Lines from the reports::
 The own timing report, on the extraction that sign-off uses, read setup -0.004 ns at
 ss (``u_right_remap.u_second_steps.gen_group[0].group_q[1]`` to
 ``u_right_remap.du[43]``) and hold -0.024 ns at ss (``isp_left_pixel[6]`` to
-``u_sequencer.left_q[6]``), where sign-off read +0.122 and +0.0105 ns. That gap
-between the two timers is open and not traced (``reports_11.rst``).
+``u_sequencer.left_q[6]``), where sign-off read +0.122 and +0.0105 ns
+(``reports_11.rst``). Both gaps were traced after the run. Sign-off reads the same
+setup path at +0.183 ns: both clock paths and 23 of the 25 data stages agree within
+0.01 ns, and two of its four full-adder stages (``fa_2``, a COUT and a SUM) read
+0.044 and 0.118 ns slower in the own report at the same input slews and loads. The hold miss
+came from the report itself, which read the constraints before the parasitics, so
+that the port budgets took a reference register about 0.6 ns early; sign-off's worst
+hold at ss is +0.58 ns. With the order of sign-off (commit 72daa83) the report reads
++0.125 ns at ss on this layout, and +0.011 ns at ff as before.
 
 Against run 10
 --------------
