@@ -71,12 +71,16 @@ if {$count > 0} {
 # Trunk nets that the router took below met4 routed again (flow/trunks.tcl), where the
 # mend is on
 source [file join [file dirname [info script]] trunks.tcl]
-if {$trunk_mend_rounds > 0} {
+if {$trunk_mend_rounds > 0 || $trunk_mend_timed > 0} {
     foreach {layer adjustment} $global_route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     layout_hook before_route
-    mend_trunks $trunk_mend_rounds
+    if {$trunk_mend_timed > 0} {
+        mend_trunks_timed $trunk_mend_timed
+    } else {
+        mend_trunks $trunk_mend_rounds
+    }
 }
 check_antennas -report_file $layout_dir/antenna_eco.rpt
 

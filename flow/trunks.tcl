@@ -16,6 +16,15 @@
 # 4.034 to 4.109 ns and own hold at ff from +0.011 to -0.014 ns (run record "Trunk
 # mend"). make trial-trunk-mend runs it with TRUNK_MEND_ROUNDS=6.
 set trunk_mend_rounds [expr {[info exists ::env(TRUNK_MEND_ROUNDS)] ? $::env(TRUNK_MEND_ROUNDS) : 0}]
+# The timed form routes one failing net at a time, on up to this many seeds, and then the
+# nets left together, and keeps a try only if the clock insertion and the worst hold
+# and setup slack stay where they were (extracted again after each try). Off in the
+# flow; make trial-trunk-mend TRUNK_MEND_ARGS=TRUNK_MEND_TIMED=2 runs it.
+set trunk_mend_timed [expr {[info exists ::env(TRUNK_MEND_TIMED)] ? $::env(TRUNK_MEND_TIMED) : 0}]
+# What a kept try may cost: insertion at ss, worst hold and setup slack (ns)
+set trunk_mend_insertion_cost 0.003
+set trunk_mend_hold_cost 0.002
+set trunk_mend_setup_cost 0.005
 set ::trunk_report_script [file normalize [file join [file dirname [info script]] .. scripts report_trunks.py]]
 
 proc trunk_failures {tag} {
@@ -120,6 +129,81 @@ proc mend_trunks {rounds} {
             end_trial -undo
             puts "trunks: round $round taken back ([llength $now] failing, routing violations file [file size $drc] bytes)"
         }
+    }
+    puts "trunks: [llength $failing] trunk nets left failing: $failing"
+}
+
+# Extraction at both corners with the rules that sign-off takes, and the figures that a
+# timed try must keep: the latest register clock arrival at ss, worst hold, worst setup
+proc trunk_timing {} {
+    foreach {corner rules} {slow max fast min} {
+        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+        set spef $::layout_dir/trunks_$corner.spef
+        write_spef $spef
+        read_spef -corner $corner $spef
+    }
+    set latest 0.0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    return [list $latest [sta::worst_slack -min] [sta::worst_slack -max]]
+}
+
+# One timed try: route the nets again on a seed, keep it if fewer nets fail on a clean
+# route at no timing cost. Returns the failing nets after it.
+proc trunk_try {nets seed failing figures_name} {
+    global layout_dir trunk_mend_insertion_cost trunk_mend_hold_cost trunk_mend_setup_cost
+    upvar $figures_name figures
+    lassign $figures insertion hold setup
+    set block [ord::get_db_block]
+    begin_trial
+    global_route -start_incremental
+    trunk_diodes $nets
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    set drc $layout_dir/trunks_try.drc
+    detailed_route -first_nets $nets -no_timing -or_seed $seed -output_drc $drc -droute_end_iter 64
+    set now [trunk_failures trunks_try]
+    lassign [trunk_timing] new_insertion new_hold new_setup
+    set keep [expr {[file size $drc] == 0 && [llength $now] < [llength $failing]
+        && $new_insertion <= $insertion + $trunk_mend_insertion_cost
+        && $new_hold >= min($hold, 0.0) - $trunk_mend_hold_cost
+        && $new_setup >= min($setup, 0.0) - $trunk_mend_setup_cost}]
+    puts [format "trunks: try %s seed %d: %d failing, insertion %.3f ns, hold %.3f ns, setup %.3f ns, %s" \
+        $nets $seed [llength $now] $new_insertion $new_hold $new_setup [expr {$keep ? "kept" : "taken back"}]]
+    if {$keep} {
+        end_trial -keep
+        set figures [list $new_insertion $new_hold $new_setup]
+        return $now
+    }
+    end_trial -undo
+    return $failing
+}
+
+proc mend_trunks_timed {seeds} {
+    set failing [trunk_failures trunks_0]
+    # The port budgets take their reference register when the constraints are read: read
+    # them again once the wires are extracted, as the ECO does
+    trunk_timing
+    read_sdc $::env(SDC_FILE)
+    set figures [trunk_timing]
+    puts [format "trunks: before the timed mend, insertion %.3f ns, hold %.3f ns, setup %.3f ns (this extraction)" {*}$figures]
+    foreach name $failing {
+        for {set seed 1} {$seed <= $seeds && [lsearch -exact $failing $name] >= 0} {incr seed} {
+            set failing [trunk_try [list $name] $seed $failing figures]
+        }
+    }
+    set before [llength $failing]
+    for {set seed 1} {$seed <= $seeds && [llength $failing] > 1 && [llength $failing] == $before} {incr seed} {
+        set failing [trunk_try $failing $seed $failing figures]
     }
     puts "trunks: [llength $failing] trunk nets left failing: $failing"
 }
