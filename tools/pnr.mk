@@ -247,9 +247,11 @@ trial-third-plan: $(LAYOUT_DIR)/placed.odb
 	@sed -n 4p $(TRIAL_DIR)/clock_0.35.rpt
 
 # The trunk mend (flow/trunks.tcl) on the ECO's layout in a folder of its own: the antenna
-# stage with TRUNK_MEND_ROUNDS=6, the finish, the slow extraction, and the slow clock,
-# timing and trunk reports in function mode. Not part of make signoff.
+# stage with TRUNK_MEND_ARGS (six rounds, or TRUNK_MEND_TIMED=2 for the timed form), the
+# finish, the slow extraction, and the slow clock, timing and trunk reports in function
+# mode. Not part of make signoff.
 TRUNK_TRIAL_DIR ?= $(BUILD)/trial_trunk_mend
+TRUNK_MEND_ARGS ?= TRUNK_MEND_ROUNDS=6
 trunk_trial_env = $(layout_env) LAYOUT_DIR=$(TRUNK_TRIAL_DIR)
 trunk_trial_report = LAYOUT_DB=$(TRUNK_TRIAL_DIR)/final.odb $(call $(1),slow_func) SPEF=$(TRUNK_TRIAL_DIR)/final_slow.spef
 
@@ -257,7 +259,7 @@ trial-trunk-mend: $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/antenna_pins.txt $(SRAM_LE
 	rm -rf $(TRUNK_TRIAL_DIR)
 	mkdir -p $(TRUNK_TRIAL_DIR)
 	ln -s $(abspath $(LAYOUT_DIR)/eco.odb) $(TRUNK_TRIAL_DIR)/eco.odb
-	$(trunk_trial_env) TRUNK_MEND_ROUNDS=6 $(PNR) -exit flow/antenna.tcl > $(TRUNK_TRIAL_DIR)/antenna.log 2>&1 || \
+	$(trunk_trial_env) $(TRUNK_MEND_ARGS) $(PNR) -exit flow/antenna.tcl > $(TRUNK_TRIAL_DIR)/antenna.log 2>&1 || \
 		{ tail -30 $(TRUNK_TRIAL_DIR)/antenna.log; exit 1; }
 	$(trunk_trial_env) $(PNR) -exit flow/final.tcl > $(TRUNK_TRIAL_DIR)/final.log 2>&1 || \
 		{ tail -30 $(TRUNK_TRIAL_DIR)/final.log; exit 1; }
@@ -273,7 +275,7 @@ trial-trunk-mend: $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/antenna_pins.txt $(SRAM_LE
 		{ tail -20 $(TRUNK_TRIAL_DIR)/timing.log; exit 1; }
 	python3 scripts/report_trunks.py $(TRUNK_TRIAL_DIR)/final.def --tech-lef $(SKY130HD)/lef/sky130_fd_sc_hd.tlef \
 		--out $(TRUNK_TRIAL_DIR)/trunks.rpt || true
-	@grep "^trunks:" $(TRUNK_TRIAL_DIR)/antenna.log | grep -v diodes
+	@grep "^trunks: \(try\|before\|round\|[0-9]\)" $(TRUNK_TRIAL_DIR)/antenna.log
 	@sed -n 2,4p $(TRUNK_TRIAL_DIR)/clock_slow_func.rpt
 	@sed -n 2,3p $(TRUNK_TRIAL_DIR)/timing_slow_func.rpt
 	@tail -1 $(TRUNK_TRIAL_DIR)/trunks.rpt
