@@ -44,8 +44,8 @@ the frame and line sync registers about 1.4 mm from it, and the output registers
 each cycle (about 2.7 ns of the output path at ss). The port timing below gives
 what is left of each budget.
 
-The figures in these notes are those of sign-off run 11 (commit 8d23792, layout
-37).
+The figures in these notes are those of release 1.2 (sign-off run 11, commit
+8d23792, layout 37).
 
 Port timing of the layout
 =========================

@@ -2,6 +2,65 @@
 Sydney-SRE release notes
 ===========================
 
+Release 1.2
+===========
+
+=====================  ==========================================================
+Release                1.2
+Release commit         8d23792 (2026-12-25), on the main line; these notes and
+                       the run records were committed after the runs
+Judged by              sign-off run 11, a whole ``make signoff`` from a clean
+                       clone of 8d23792 (run record ``runs/signoff_11.rst``), and
+                       the release run, ``signoff run signoff/sydney_sre.toml
+                       --release`` on the same checkout after it (run record
+                       ``runs/release_1.2.rst``)
+Verdicts               run 11: SIGNOFF PASS (29 checks passed), own layout
+                       reports fail; release run: SIGNOFF PASS (30 passed)
+Signed off             by the sign-off command; not at three own targets
+=====================  ==========================================================
+
+**Release 1.2 passes the sign-off command but is not signed off at every
+target.** The command gave SIGNOFF PASS in run 11 and in the release run. The same
+three clock-tree targets as in release 1.1 are missed, each by less, and ``make
+signoff`` fails on the project's own layout reports.
+
+Release 1.2 differs from release 1.1 in the ECO alone (commit 5b014ed, run record "ECO
+leaves on the trunk lanes"): the new leaf of an early port register stands on the
+trunk lane nearest it, so that the trunk net that feeds it can run across on met5,
+while late registers keep their leaf beside them. The hand-off views are regenerated
+from the new layout (commit 8d23792). The RTL, constraints and the layout up to
+routing are those of releases 1.0 and 1.1.
+
+======================================  ===============  ==============  ==============
+Target                                   Limit            Release 1.2     Release 1.1
+                                                          (run 11)        (run 10)
+======================================  ===============  ==============  ==============
+Clock-path slew at every tree pin, ss    0.40 ns          57 pins over,   67 pins over,
+(own layout reports)                                      worst 0.462 ns  worst 0.440 ns
+``clk_core`` insertion delay, ss (own)   4.0 ns           2.067 to        2.053 to
+                                                          4.034 ns        4.066 ns
+Trunk nets on met4 and met5 only (own)   nothing below    7 of 486        11 of 486
+                                         met4 but pin
+                                         access
+======================================  ===============  ==============  ==============
+
+Three clock-tree plans have missed the first two (specification, section Clock tree;
+run record "Third clock-tree plan"), and the cause of the third is traced in the run
+record "Trunk mend". Everything else that the sign-off command and the project's own
+checks judge passed in run 11: function, coverage and mutants, equivalence of the RTL
+and of the routed netlist, crossings, structure, setup (+0.122 ns at ss) and hold
+(+0.0105 ns) in both modes at every corner, the port registers within 0.5 ns of the
+mean clock arrival, slew, capacitance and fanout, register clock pin slew at tt, DRC
+and LVS, antennas, static IR drop (3.41 mV worst, 0.21%), power (258.01 mW, SRAMs
+estimated), the die-area goal, the committed hand-off views, scan shift through all
+eight chains and the four-state reset run.
+
+Its contents are laid out as those of release 1.0 below, at commit 8d23792. The
+hand-off views committed under ``views/handoff`` at that commit are layout 37's. The
+integration notes at that commit carry the port timing of run 10; the figures of run
+11 were written into them after the run (commit 71dbbea). To rebuild the release,
+check out 8d23792 and run ``make signoff``.
+
 Release 1.1
 ===========
 

@@ -293,6 +293,16 @@ corner (hold) unless the row says otherwise.
      - 0 (KLayout), LVS clean
      - 7.595 mm2 die, 1.470 mm2 cells
      - ``signoff_11.rst``, ``signoff.csv`` (written by ``signoff run --record``); SIGNOFF PASS, own layout reports fail
+   * - release_1.2
+     - 8d23792 (the clone and build of signoff_11)
+     - ``signoff run --release`` after the whole run
+     - +0.122
+     - 0
+     - +0.0105
+     - 0 router
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.470 mm2 cells
+     - ``release_1.2.rst``; SIGNOFF PASS, 30 checks
    * - layout_38
      - 8d23792 with signals kept to met1 to met4, from the floorplan
      - route, ECO; trunk report

@@ -127,24 +127,55 @@ met3 piece of 33 um at the north end of an east trunk. The mend routed
 later at that net's load and 0.075 ns later in all, with the levels above it later
 too: the insertion rose from 4.034 to 4.109 ns.
 
+Layout 41: the timed mend
+-------------------------
+
+The mend of layout 40 moved trunk nets on the way to the latest registers. Its timed
+form (``flow/trunks.tcl``) routes one failing net at a time, on two seeds, then the
+nets left together, and keeps a try only if fewer nets fail on a clean route and the
+insertion at ss, the worst hold and the worst setup stay within 3, 2 and 5 ps of
+where they were, all extracted again with sign-off's rules after each try. ``make
+trial-trunk-mend TRUNK_MEND_ARGS=TRUNK_MEND_TIMED=2
+TRUNK_TRIAL_DIR=build/trial_trunk_timed`` gave these tries (figures of the stage's own
+extraction, which reads the insertion 0.29 ns longer than the layout reports):
+
+========================================================  =====  ========  ==========
+Try                                                        Seed   Failing   Insertion
+========================================================  =====  ========  ==========
+before the mend                                            n/a    7         4.319
+``clock_east_11_3_2_net``                                  1      6         4.318 kept
+``clock_east_12_4_net``                                    1, 2   6, 5      4.346, 4.352
+``clock_east_2_1_1_net`` (2 diodes)                        1, 2   7, 8      4.310, 4.341
+``clock_west_1_1_1_net`` (11 diodes)                       1, 2   6, 6      4.318
+``clock_west_1_2_2_net`` (2 diodes)                        1, 2   6, 6      4.318
+``clock_west_3_2_net``                                     1      5         4.318 kept
+``clock_west_4_1_2_net``                                   1      4         4.318 kept
+the four left together (15 diodes)                         1, 2   7, 5      4.386, 4.401
+========================================================  =====  ========  ==========
+
+Hold and setup stayed at +0.015 and +0.013 ns in every kept try. ``clock_east_12_4_net``
+lies on the way to the latest register, so each route of it that passes costs 0.03 ns;
+the ECO's three nets pass only when routed together, and then the insertion rises. Four
+nets are left, and the insertion is 2.056 to 4.025 ns on the layout reports' extraction.
+
 Against layout 37
 -----------------
 
-Own reports in function mode, on the extraction that sign-off uses. Neither layout 39
-nor layout 40 had a sign-off run.
+Own reports in function mode, on the extraction that sign-off uses. Layouts 39 to 41
+had no whole sign-off run.
 
-=====================================  ===========  ===========  ===========
-Figure                                  Layout 37    Layout 39    Layout 40
-=====================================  ===========  ===========  ===========
-trunk nets with a piece below met4      7 of 486     2 of 486     3 of 486
-``clk_core`` insertion, ss (ns)         2.067-4.034  2.069-4.197  2.066-4.109
-tree pins over 0.40 ns, ss              57           75           68
-worst tree pin slew, ss (ns)            0.462        0.460        0.465
-setup, ss (own report, ns)              -0.004       -0.010       -0.036
-hold, ss (own report, ns)               +0.125       +0.149       +0.081
-hold, ff (own report, ns)               +0.011       +0.006       -0.014
-hold buffers (% of cell area)           0.47         0.49         0.47
-=====================================  ===========  ===========  ===========
+=====================================  ===========  ===========  ===========  ===========
+Figure                                  Layout 37    Layout 39    Layout 40    Layout 41
+=====================================  ===========  ===========  ===========  ===========
+trunk nets with a piece below met4      7 of 486     2 of 486     3 of 486     4 of 486
+``clk_core`` insertion, ss (ns)         2.067-4.034  2.069-4.197  2.066-4.109  2.056-4.025
+tree pins over 0.40 ns, ss              57           75           68           57
+worst tree pin slew, ss (ns)            0.462        0.460        0.465        0.462
+setup, ss (own report, ns)              -0.004       -0.010       -0.036       -0.004
+hold, ss (own report, ns)               +0.125       +0.149       +0.081       +0.126
+hold, ff (own report, ns)               +0.011       +0.006       -0.014       L41FF
+hold buffers (% of cell area)           0.47         0.49         0.47         0.47
+=====================================  ===========  ===========  ===========  ===========
 
 The hold figures are those of the own report in its present order, with the
 parasitics read before the constraints (commit 72daa83); in the former order, with
