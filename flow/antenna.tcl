@@ -68,8 +68,8 @@ if {$count > 0} {
     detailed_route -output_drc $layout_dir/antenna_drc.rpt -droute_end_iter 64
 }
 
-# Trunk nets that the router took below met4 routed again (flow/trunks.tcl), where the
-# mend is on
+# Trunk nets that the router took below met4 routed again (flow/trunks.tcl): the timed
+# form of the mend
 source [file join [file dirname [info script]] trunks.tcl]
 if {$trunk_mend_rounds > 0 || $trunk_mend_timed > 0} {
     foreach {layer adjustment} $global_route_adjustments {

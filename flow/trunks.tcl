@@ -11,16 +11,17 @@
 # beside each delay cell input that it drives and that has none, whose diffusion raises
 # the limit about sevenfold; a round taken back takes its diodes back too.
 
-# Rounds of the mend, each on a new seed of the router. The flow leaves it off: in layout
-# 40 it took the trunk nets below met4 from 7 to 3 but moved the insertion delay from
-# 4.034 to 4.109 ns and own hold at ff from +0.011 to -0.014 ns (run record "Trunk
-# mend"). make trial-trunk-mend runs it with TRUNK_MEND_ROUNDS=6.
+# Rounds of the mend, each on a new seed of the router, where the timed form is off. In
+# layout 40 the rounds took the trunk nets below met4 from 7 to 3 but moved the insertion
+# delay from 4.034 to 4.109 ns and own hold at ff from +0.011 to -0.014 ns (run record
+# "Trunk mend"), so the flow does not use them; make trial-trunk-mend runs them.
 set trunk_mend_rounds [expr {[info exists ::env(TRUNK_MEND_ROUNDS)] ? $::env(TRUNK_MEND_ROUNDS) : 0}]
-# The timed form routes one failing net at a time, on up to this many seeds, and then the
-# nets left together, and keeps a try only if the clock insertion and the worst hold
-# and setup slack stay where they were (extracted again after each try). Off in the
-# flow; make trial-trunk-mend TRUNK_MEND_ARGS=TRUNK_MEND_TIMED=2 runs it.
-set trunk_mend_timed [expr {[info exists ::env(TRUNK_MEND_TIMED)] ? $::env(TRUNK_MEND_TIMED) : 0}]
+# The timed form, which the flow runs, routes one failing net at a time, on up to this
+# many seeds, and then the nets left together, and keeps a try only if the clock
+# insertion and the worst hold and setup slack stay where they were (extracted again
+# after each try). In layout 41 it left 4 of 486 trunk nets below met4 (7 before) with
+# insertion 2.056 to 4.025 ns (4.034) and sign-off's slack and clocks checks passing.
+set trunk_mend_timed [expr {[info exists ::env(TRUNK_MEND_TIMED)] ? $::env(TRUNK_MEND_TIMED) : 2}]
 # What a kept try may cost: insertion at ss, worst hold and setup slack (ns)
 set trunk_mend_insertion_cost 0.003
 set trunk_mend_hold_cost 0.002
