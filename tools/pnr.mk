@@ -247,11 +247,11 @@ trial-third-plan: $(LAYOUT_DIR)/placed.odb
 	@sed -n 4p $(TRIAL_DIR)/clock_0.35.rpt
 
 # The trunk mend (flow/trunks.tcl) on the ECO's layout in a folder of its own: the antenna
-# stage with TRUNK_MEND_ARGS (six rounds, or TRUNK_MEND_TIMED=2 for the timed form), the
+# stage with TRUNK_MEND_ARGS (six rounds, or TRUNK_MEND_TIMED=2 for the flow's timed form), the
 # finish, the slow extraction, and the slow clock, timing and trunk reports in function
 # mode. Not part of make signoff.
 TRUNK_TRIAL_DIR ?= $(BUILD)/trial_trunk_mend
-TRUNK_MEND_ARGS ?= TRUNK_MEND_ROUNDS=6
+TRUNK_MEND_ARGS ?= TRUNK_MEND_TIMED=0 TRUNK_MEND_ROUNDS=6
 trunk_trial_env = $(layout_env) LAYOUT_DIR=$(TRUNK_TRIAL_DIR)
 trunk_trial_report = LAYOUT_DB=$(TRUNK_TRIAL_DIR)/final.odb $(call $(1),slow_func) SPEF=$(TRUNK_TRIAL_DIR)/final_slow.spef
 
