@@ -1258,14 +1258,17 @@ layout 34 (run record "ECO leaves on the trunk lanes").
 The three touched nets fail for another cause as well: the ECO's delay cells have
 0.213 um2 of gate at their input, so a met4 branch of about 53 um to one of them
 breaks the antenna ratio of 400, and the router takes such a branch to met1 to met3.
-A diode beside each such input lifts the limit about sevenfold. The layout flow holds
-a trunk mend after the last route (``flow/trunks.tcl``): the failing trunk nets get
-those diodes and are routed again first, on a new router seed each round, and a
-round is kept only if fewer nets fail on a clean route. On layout 37 it left 3 of 486
-nets below met4, but it moved trunk nets on the way to the latest registers and the
-insertion rose from 4.034 to 4.109 ns (layout 40), so the flow leaves it off. Two of the
-three nets left have all their pins in the mid-height channel's central rows, whose
-met5 tracks the root points' trunks fill (run record "Trunk mend").
+A diode beside each such input lifts the limit about sevenfold. The layout flow ends
+with a trunk mend after the last route (``flow/trunks.tcl``): each failing trunk net
+gets those diodes and is routed again first, on two router seeds, then the nets left
+together, and a try is kept only if fewer nets fail on a clean route and the insertion
+at ss, the worst hold and the worst setup, extracted again, stay within 3, 2 and 5 ps
+of where they were. On layout 37 it left 4 of 486 nets below met4 with the insertion
+at 4.025 ns (layout 41). Mending all failing nets in rounds without that check left 3
+but moved trunk nets on the way to the latest registers and raised the insertion to
+4.109 ns (layout 40). Of the four left, one lies on the way to the latest register,
+where each passing route cost 0.03 ns, and the ECO's three do not pass alone (run
+record "Trunk mend").
 
 Hold repair pads only the paths that miss the 0.02 ns hold margin. Padding that
 also kept slack in hand at paths that met the margin gave 6,929 hold buffers in

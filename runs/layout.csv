@@ -36,3 +36,4 @@ layout_37,94558,"as 34, the ECO places the new leaf of an early port register on
 layout_38,94558,"as 37 with signal nets kept to met1 to met4 in every stage, from the floorplan (experiment, not kept)",+0.08 (route stage's estimate),0.00 (route stage's estimate),+0.02 (route stage's estimate),not measured,not measured,62,not measured,not measured,not measured,not measured
 layout_39,94558,"as 37 with a diode beside each new ECO leaf and the first form of the trunk mend after the last route (experiment, not kept)",-0.010 (own report),-0.010 (own report),+0.006 (own report; +0.149 at ss),0,0,62.5,0.49,2.07 to 4.20,75,0
 layout_40,94558,"as 37 with the trunk mend after the last route (make trial-trunk-mend, commit 0330e1f; experiment, not kept)",-0.036 (own report),-0.036 (own report),-0.014 (own report; +0.081 at ss),0,0,62.5,0.47,2.07 to 4.11,68,0
+layout_41,94558,"as 37 with the timed trunk mend after the last route (make trial-trunk-mend TRUNK_MEND_ARGS=TRUNK_MEND_TIMED=2, commit ec09737)",-0.004 (own report),-0.004 (own report),+0.014 (own report; +0.126 at ss),0,0,62.5,0.47,2.06 to 4.03,57,0

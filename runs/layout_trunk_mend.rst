@@ -7,8 +7,10 @@ leaves (``clock_west_1_1_1_net``, ``clock_west_1_2_2_net``,
 ``clock_east_2_1_1_net``, with 117, 81 and 15 um there), and four are pieces of 11 to
 25 um that the detailed router left in the route before the ECO
 (``clock_east_11_3_2_net``, ``clock_east_12_4_net``, ``clock_west_3_2_net``,
-``clock_west_4_1_2_net``). Layouts 38 to 40 try three fixes. None is kept: the best
-leaves 2 or 3 nets and raises the insertion delay. All were run in a work tree with four
+``clock_west_4_1_2_net``). Layouts 38 to 41 try four fixes. The first three are not kept:
+the best leaves 2 or 3 nets and raises the insertion delay. The fourth, a mend that
+keeps a try only at no cost in timing, leaves 4 at a slightly lower insertion delay
+and is in the flow from commit 8bd17ed. All were run in a work tree with four
 threads, from the databases of layout 37, whose stages came out byte for byte the same
 when rerun.
 
@@ -155,8 +157,14 @@ the four left together (15 diodes)                         1, 2   7, 5      4.38
 
 Hold and setup stayed at +0.015 and +0.013 ns in every kept try. ``clock_east_12_4_net``
 lies on the way to the latest register, so each route of it that passes costs 0.03 ns;
-the ECO's three nets pass only when routed together, and then the insertion rises. Four
+the ECO's three nets do not pass alone, and with it they left more nets failing. Four
 nets are left, and the insertion is 2.056 to 4.025 ns on the layout reports' extraction.
+
+The flow runs the timed mend from commit 8bd17ed, with the hand-off views regenerated
+from layout 41 (commit f0cccee). ``signoff run --only
+clocks,slack,antenna,routing,electrical,rebuilt`` on layout 41 passed all six checks in
+18 minutes, with setup +0.123 ns and hold +0.0134 ns (layout 37: +0.122 and
++0.0105 ns). DRC, LVS and the rest have not been run on it.
 
 Against layout 37
 -----------------
@@ -173,7 +181,7 @@ tree pins over 0.40 ns, ss              57           75           68           5
 worst tree pin slew, ss (ns)            0.462        0.460        0.465        0.462
 setup, ss (own report, ns)              -0.004       -0.010       -0.036       -0.004
 hold, ss (own report, ns)               +0.125       +0.149       +0.081       +0.126
-hold, ff (own report, ns)               +0.011       +0.006       -0.014       L41FF
+hold, ff (own report, ns)               +0.011       +0.006       -0.014       +0.014
 hold buffers (% of cell area)           0.47         0.49         0.47         0.47
 =====================================  ===========  ===========  ===========  ===========
 
@@ -183,15 +191,18 @@ the port budgets' reference register taken before the parasitics, it read -0.024
 +0.036 and -0.081 ns at ss. Sign-off read setup +0.122 ns and hold +0.0105 ns on
 layout 37; on the own report's worst setup path of layout 37 (-0.004 ns) two
 full-adder stages read 0.16 ns slower than in sign-off. Layout 40's hold miss at ff is inside lane group
-20 of the east band, whose clock the mend's routes moved. Each fix moves trunk nets that the insertion and the slew
-limit depend on, and the cap and the slew limit are already missed in layout 37; the
-flow keeps layout 37 and leaves the mend off (``TRUNK_MEND_ROUNDS`` unset).
+20 of the east band, whose clock the mend's routes moved. Layouts 39 and 40 moved trunk
+nets that the insertion and the slew limit depend on; layout 41 keeps only the tries
+that do not.
 
 What would close it
 -------------------
 
-A mend judged by timing in each round (extraction and the insertion at the latest
-registers), so that a round that costs insertion is taken back; leaves of the ECO with
-diodes from the start, routed with the upper trunks held; and met5 room in the
-mid-height channel's central rows, where the root points' trunks and the M-level nets
-of the channel meet.
+Of the four nets left in layout 41, ``clock_east_12_4_net`` lies on the way to the
+latest register, and each route of it that passes cost 0.03 ns of insertion. The
+ECO's three passed in layout 40, where all seven were routed together, and not alone;
+routed together with ``clock_east_12_4_net`` in layout 41 they left 5 or 7 nets
+failing, at up to 0.08 ns more insertion. What is left: leaves of the ECO with diodes from the start, routed with the upper trunks held;
+a stage of slack on the latest path, so that ``clock_east_12_4_net`` may take a longer
+way; and met5 room in the mid-height channel's central rows, where the root points'
+trunks and the M-level nets of the channel meet.
