@@ -335,11 +335,11 @@ corner (hold) unless the row says otherwise.
      - ``layout.csv``, ``layout_trunk_mend.rst``; 3 trunk nets below met4, insertion up to 4.109 ns; not kept
    * - layout_41
      - ec09737, ``make trial-trunk-mend TRUNK_MEND_ARGS=TRUNK_MEND_TIMED=2``; the flow from 8bd17ed builds the same
-     - final, own reports; ``signoff run --only clocks,slack,antenna,routing,electrical,rebuilt``
+     - final, own reports; ``signoff run --only`` with clocks, slack, antenna, routing, electrical, rebuilt, then LVS, corners, parasitics, placement, grid, macros, power, IR and the constraint groups
      - +0.123 sign-off; -0.004 own report
      - 0
      - +0.0134 sign-off; +0.014 own report at ff, +0.126 at ss
      - 0 router
-     - not run
+     - DRC not run, LVS clean
      - 7.595 mm2 die, 1.470 mm2 cells
-     - ``layout.csv``, ``layout_trunk_mend.rst``; 4 trunk nets below met4, insertion up to 4.025 ns; the six checks pass; in the flow
+     - ``layout.csv``, ``layout_trunk_mend.rst``; 4 trunk nets below met4, insertion up to 4.025 ns; the 17 checks run pass; in the flow

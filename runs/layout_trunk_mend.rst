@@ -164,7 +164,11 @@ The flow runs the timed mend from commit 8bd17ed, with the hand-off views regene
 from layout 41 (commit f0cccee). ``signoff run --only
 clocks,slack,antenna,routing,electrical,rebuilt`` on layout 41 passed all six checks in
 18 minutes, with setup +0.123 ns and hold +0.0134 ns (layout 37: +0.122 and
-+0.0105 ns). DRC, LVS and the rest have not been run on it.
++0.0105 ns). A second run, ``--only
+lvs,corners,parasitics,placement,grid,macros,power,ir,constrained,exceptions,sdc``,
+passed all eleven in 32 minutes (LVS clean, 258.02 mW, IR drop 3.41 mV on VSS and
+3.24 mV on VDD). DRC, the function and proof groups and the record have not been run
+on it; no whole run has judged it.
 
 Against layout 37
 -----------------
