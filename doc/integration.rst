@@ -143,13 +143,16 @@ and faster sensors must respect two limits, which the specification derives
 
 * a line period of at least 17.3 us at 48 lanes, and
 * vertical blanking, from the line sync of the last row to the next frame sync,
-  of at least 5 line periods plus 15.4 us. An earlier frame sync drops its
-  frame. For the solver's result to apply at the very next frame, the blanking
-  needs a further 192 us, and otherwise the result applies one frame later.
+  of at least 5 line periods plus 15.4 us. A frame sync before the end of the
+  tail, 5 line periods plus 15.26 us (1,587 cycles) after that line sync at 48
+  lanes, drops its frame. For the solver's result to apply at the very next
+  frame, the blanking needs a further 192 us, and otherwise the result applies
+  one frame later.
 
 The block needs no line syncs during vertical blanking and ignores them. Rows
-must arrive as whole rows of 752 pixels. A frame sync that cuts a frame short
-also drops the frame that it starts, so the ISP should finish each frame.
+must arrive as whole rows of 752 pixels, unless a frame sync cuts the row
+short, which abandons the frame. A frame sync that cuts a frame short also drops
+the frame that it starts, so the ISP should finish each frame.
 
 Resets
 ======
@@ -166,7 +169,10 @@ Resets
      - Stops the pixel path at once, drops a frame in progress and a copy in
        flight, and clears the status copies. AHB keeps working. On release the
        last committed configuration is sent again as a load, and pixels are
-       accepted from the next ``isp_fsync`` once the core is ready.
+       accepted from the next ``isp_fsync`` once the core is ready. The
+       ``isp_*`` inputs at the first two rising edges of ``clk_core`` after the
+       release, or three when it falls close to an edge, are ignored, and an
+       ``isp_fsync`` there is not counted.
    * - ``HRESETn``
      - low over 3 rising edges of ``HCLK`` (50 ns)
      - Resets the registers, the status copies and the bus side of the

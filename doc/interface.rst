@@ -26,7 +26,9 @@ Port                    Dir    Width   Meaning
 
 All five are sampled at the rising edge of ``clk_core`` and registered once at
 the port. After each ``isp_lsync`` exactly 752 pixels must arrive with
-``isp_valid`` high before the next ``isp_lsync``. Gaps with ``isp_valid`` low
+``isp_valid`` high before the next ``isp_lsync``, unless an ``isp_fsync`` cuts
+the row short, which abandons the frame. The pixels of row H-1 must arrive
+within one line period of its ``isp_lsync``. Gaps with ``isp_valid`` low
 are allowed anywhere in the row, and the first pixel may come in the same cycle
 as its ``isp_lsync`` or any cycle after it. Pixels beyond the 752nd of a row are
 ignored. Both cameras share ``isp_valid``, and their pixels arrive in the same
@@ -230,9 +232,9 @@ counts it.
 SOLVER_STATUS
 -------------
 
-===  =============  =====================================================
+===  =============  =====================================================================
 Bit  Field          Meaning
-===  =============  =====================================================
+===  =============  =====================================================================
 0    APPLIED        a step was accepted and its homographies built
 1    LOW_COUNT      fewer than MIN_RESIDUALS residuals, no solve
 2    LOW_PIVOT      a pivot below PIVOT_MIN or NaN, step rejected
@@ -240,8 +242,8 @@ Bit  Field          Meaning
 4    DEFERRED       the next frame started during the solve
 5    STEP_CLAMPED   a step component was clamped to MAX_STEP
 6    ANGLE_CLAMPED  a new right angle was clamped to the envelope
-7    ENVELOPE       the extrinsics of the last load were clamped
-===  =============  =====================================================
+7    ENVELOPE       the extrinsics of the last load built before the report were clamped
+===  =============  =====================================================================
 
 DEFERRED, STEP_CLAMPED and ANGLE_CLAMPED appear only together with APPLIED. A
 frame whose solve was skipped (CALIB_ENABLE at 0, or a load in progress)
@@ -255,10 +257,11 @@ The core reports once a frame, at the end of the solve, or after the tail when
 no solve runs (see the specification, section Loads, buffer and reports). All
 registers from 0x080 up then change in the same ``HCLK`` cycle, 2 to 3 ``HCLK``
 cycles after the report, and hold until the next report. ANGLE_* and the H
-registers are the values in force at the report, which are the ones the
-reported frame used. A step applied by that report shows in the next frame's
-report. The counters describe the frame that has just ended, except
-DROPPED_FRAMES and FRAME_COUNT, which count since the core reset.
+registers are the values in force at the report, which are those of the next
+frame when it started before the report. A step applied by that report shows in
+the next frame's report. The counters describe the frame that has just ended,
+except DROPPED_FRAMES and FRAME_COUNT, which count since the core reset up to
+the report.
 
 The copies read 0 while the core is in reset, after ``HRESETn``, and after a
 core reset, until the next report arrives.

@@ -246,19 +246,33 @@ above). An RTL assertion fires if a burst starts earlier. Bursts are one line
 period apart, and at 48 lanes the line period must be at least 1,562 cycles. We
 specify a minimum line period of 1,800 cycles at 48 lanes, which keeps 238
 cycles in hand for a change of the lane pipeline without a change at the ports.
-At 32 lanes the passes need 2,318 cycles and at 24 and 16 lanes 3,074, and the
-sensor's 3,302-cycle line fits all legal lane counts. The pixel path alone would
-run at about 800 cycles.
+The table below gives the minimum for each legal lane count, which keeps at
+least 200 cycles in hand, and the sensor's 3,302-cycle line fits all of them.
+The pixel path alone would run at about 800 cycles.
 
 Vertical blanking is counted from the ``isp_lsync`` of row H-1 to the next
 ``isp_fsync``. The tail needs 5 line periods for its ticks, 24 cycles to the
 last burst start and 1,563 cycles for the last passes at 48 lanes. The next
 ``isp_fsync`` must come at least 5 line periods plus 1,600 cycles after that
-line sync. An earlier one is dropped. For the new angles to apply at the next
-frame, the blanking must also cover the solver's run of at most 20,000 cycles
-after the tail, or the frame is accepted and the new angles wait one more frame.
-At the minimum line period that is 5 x 1,800 + 1,600 + 20,000 = 30,600 cycles
-(294 us), and the sensor's 45 blanking lines give 148,590 cycles.
+line sync. An ``isp_fsync`` before the end of the tail, 5 line periods plus
+1,587 cycles after that line sync at 48 lanes, is dropped. For the new angles to
+apply at the next frame, the blanking must also cover the solver's run of at
+most 20,000 cycles after the tail, or the frame is accepted and the new angles
+wait one more frame. At 48 lanes and the minimum line period that is
+5 x 1,800 + 1,600 + 20,000 = 30,600 cycles (294 us), and the sensor's 45
+blanking lines give 148,590 cycles.
+
+The end of the tail and the blanking are counted in cycles from the
+``isp_lsync`` of row H-1, with LP the line period:
+
+=====  ===========  ===================  ==============  ================
+Lanes  Passes need  Minimum line period  End of tail     Minimum blanking
+=====  ===========  ===================  ==============  ================
+48     1,562        1,800                5 LP + 1,587    5 LP + 1,600
+32     2,318        2,600                5 LP + 2,343    5 LP + 2,400
+24     3,074        3,300                5 LP + 3,099    5 LP + 3,100
+16     3,074        3,300                5 LP + 3,099    5 LP + 3,100
+=====  ===========  ===================  ==============  ================
 
 Memories
 ========
@@ -680,8 +694,8 @@ jy    sat24(rnd(jr q, 20)), that is -x' y' / f    Q.4, 24 bits
 Here rnd(v, n) = floor((v + 2\ :sup:`n-1`) / 2\ :sup:`n`) and sat24 clamps to
 the signed 24-bit range. FOCAL, CX and CY are those of the configuration in
 force, and inv_focal = round(2\ :sup:`28` / FOCAL) in Q0.24 (rounding half up,
-2\ :sup:`24` - 1 for FOCAL = 0) comes from the solver, which recomputes it over
-30 cycles whenever FOCAL changes. At reset it is 23,302 for 720.0.
+saturating at 2\ :sup:`24` - 1, which FOCAL 0 to 16 give) comes from the solver,
+which recomputes it over 30 cycles whenever FOCAL changes. At reset it is 23,302 for 720.0.
 
 Sums
 ----
@@ -766,9 +780,12 @@ row 1, working with deviations from 1 so that no large FP32 terms cancel. Each
 entry is converted to its fixed format as soon as it is final. Against a
 double-precision build the entries stay within 1.0 LSB (h00, h10), 1.4 LSB
 (h02, h11, h20, h22), 2.0 LSB (h01), 3.3 LSB (h21) and 3.6 LSB (h12) of their
-formats, over two sets of 200 random loads inside the envelope. FP32 cannot
-reach 1 LSB for h21 and h12, whose values need more bits than a 24-bit
-mantissa holds.
+formats, over two sets of 200 random loads inside the envelope with a left
+pitch within 0.0092 rad and the reset intrinsics (FOCAL 720.0, CX 375.5 and
+CY 239.5). FP32 cannot reach 1 LSB for h21 and h12, whose values need more bits
+than a 24-bit mantissa holds. Beyond that, with a left pitch up to 0.05 rad (where h21
+needs 27 bits) or a small focal length with a large principal point, an entry
+stays within a few FP32 units in the last place of its value.
 
 Loads, buffer and reports
 -------------------------
@@ -776,9 +793,10 @@ Loads, buffer and reports
 A load captures the factory extrinsics and intrinsics when its configuration
 arrives (a later load replaces one that has not started) and starts when the
 solver is idle. It sets all six angles from the extrinsics, clamps them to the
-envelope (ENVELOPE when any clamp acts, and a non-finite angle becomes the lower
-bound), and builds both homographies. From the load's arrival to the core being
-ready after a reset takes 2,277 cycles.
+envelope (ENVELOPE when any clamp acts, and a NaN angle becomes the lower
+bound), and builds both homographies. A denormal extrinsic is kept as written.
+From the load's arrival to the core being ready after a reset takes 2,277
+cycles.
 
 Each job writes the next-frame buffer. The buffer applies at the next frame
 start, or at once if no frame has started since the core reset, which is how
@@ -790,8 +808,8 @@ old homographies. The solve of a frame in which a load arrives is skipped.
 The solver reports once a frame: at the end of a solve, at once for LOW_COUNT,
 or after the end of the tail when no solve runs (CALIB_ENABLE at 0, or the
 solve skipped). A frame abandoned before its end gives no report. The reported
-angles are the right angles in force at the report, which are normally those
-the frame used. The interface document lists the status bits of a report.
+angles are the right angles in force at the report. The interface document
+lists the status bits of a report.
 
 Envelope of rectifying rotations
 ================================
@@ -918,20 +936,21 @@ handshake into status copies in the ``HCLK`` domain, which are all the host
 reads. A report that comes while the previous one is still crossing is skipped,
 which can happen only while ``HRESETn`` holds the bus side.
 
-Measured at 104 and 60 MHz, the configuration handshake takes:
+Measured at 104 and 60 MHz from the ``HCLK`` edge that ends the COMMIT write's
+data phase, the configuration handshake takes:
 
-===================================  ======================
-Step                                 Time
-===================================  ======================
-COMMIT write ends to request high    1 HCLK cycle
-request high to capture in the core  2 to 3 clk_core cycles
-capture to request low               3 to 4 HCLK cycles
-request low to commit in the core    3 to 4 clk_core cycles
-commit to acknowledge low            1 clk_core cycle
-acknowledge low to COPY_BUSY low     3 to 4 HCLK cycles
-COMMIT write to commit in the core   112 to 202 ns
-COMMIT write to COPY_BUSY low        167 to 250 ns
-===================================  ======================
+=================================================================================  ======================
+Step                                                                               Time
+=================================================================================  ======================
+COMMIT write ends to request high                                                  1 HCLK cycle
+request high to capture in the core                                                2 to 3 clk_core cycles
+capture to request low                                                             3 to 4 HCLK cycles
+request low to commit in the core                                                  3 to 4 clk_core cycles
+commit to acknowledge low                                                          1 clk_core cycle
+acknowledge low to COPY_BUSY low                                                   3 to 4 HCLK cycles
+COMMIT write to the ``clk_core`` edge from which an accepted frame takes the set   112 to 202 ns
+COMMIT write to COPY_BUSY low                                                      167 to 250 ns
+=================================================================================  ======================
 
 Clocks, resets and modes
 ========================
