@@ -154,10 +154,11 @@ proc trunk_timing {} {
 }
 
 # One timed try: route the nets again on a seed, keep it if fewer nets fail on a clean
-# route at no timing cost. Returns the failing nets after it.
-proc trunk_try {nets seed failing figures_name} {
+# route at no timing cost. Every try is held to the figures from before the mend, so that
+# kept tries can't add up their costs, and none may leave negative slack. Returns the
+# failing nets after it.
+proc trunk_try {nets seed failing figures} {
     global layout_dir trunk_mend_insertion_cost trunk_mend_hold_cost trunk_mend_setup_cost
-    upvar $figures_name figures
     lassign $figures insertion hold setup
     set block [ord::get_db_block]
     begin_trial
@@ -176,13 +177,12 @@ proc trunk_try {nets seed failing figures_name} {
     lassign [trunk_timing] new_insertion new_hold new_setup
     set keep [expr {[file size $drc] == 0 && [llength $now] < [llength $failing]
         && $new_insertion <= $insertion + $trunk_mend_insertion_cost
-        && $new_hold >= min($hold, 0.0) - $trunk_mend_hold_cost
-        && $new_setup >= min($setup, 0.0) - $trunk_mend_setup_cost}]
+        && $new_hold >= $hold - $trunk_mend_hold_cost && $new_hold >= 0.0
+        && $new_setup >= $setup - $trunk_mend_setup_cost && $new_setup >= 0.0}]
     puts [format "trunks: try %s seed %d: %d failing, insertion %.3f ns, hold %.3f ns, setup %.3f ns, %s" \
         $nets $seed [llength $now] $new_insertion $new_hold $new_setup [expr {$keep ? "kept" : "taken back"}]]
     if {$keep} {
         end_trial -keep
-        set figures [list $new_insertion $new_hold $new_setup]
         return $now
     }
     end_trial -undo
@@ -199,12 +199,12 @@ proc mend_trunks_timed {seeds} {
     puts [format "trunks: before the timed mend, insertion %.3f ns, hold %.3f ns, setup %.3f ns (this extraction)" {*}$figures]
     foreach name $failing {
         for {set seed 1} {$seed <= $seeds && [lsearch -exact $failing $name] >= 0} {incr seed} {
-            set failing [trunk_try [list $name] $seed $failing figures]
+            set failing [trunk_try [list $name] $seed $failing $figures]
         }
     }
     set before [llength $failing]
     for {set seed 1} {$seed <= $seeds && [llength $failing] > 1 && [llength $failing] == $before} {incr seed} {
-        set failing [trunk_try $failing $seed $failing figures]
+        set failing [trunk_try $failing $seed $failing $figures]
     }
     puts "trunks: [llength $failing] trunk nets left failing: $failing"
 }
