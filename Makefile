@@ -81,7 +81,14 @@ bench: $(BENCH_BIN)
 
 # Whole sign-off from a clean checkout: layout, the command, then the project's own checks,
 # which run whatever the command's verdict
-signoff: views synth layout
+# Feed points of the supplies for the static drop: both ends of the met5 straps, where the
+# chip joins the block. Sign-off holds the committed copy equal to this one.
+POWER_SOURCES := $(BUILD)/layout/power_sources.toml
+
+$(POWER_SOURCES): $(BUILD)/layout/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< --out $@
+
+signoff: views synth layout $(POWER_SOURCES)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \

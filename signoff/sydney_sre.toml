@@ -1,5 +1,5 @@
 # Sign-off of the sydney_sre block
-include = "signoff/sydney_sre.limits.toml"
+include = ["signoff/sydney_sre.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # A whole run at about 88,000 cells takes close to an hour on this kit.
@@ -54,6 +54,10 @@ name = "ff_n40C_1v95"
 lib = "build/views/grade/sky130_fd_sc_hd__ff_n40C_1v95.lib"
 
 # Hand-off views, committed for chip integration and written again by make handoff
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/layout/power_sources.toml"
+
 [[rebuilt]]
 committed = "views/handoff/sydney_sre.lef"
 built = "build/handoff/sydney_sre.lef"
