@@ -114,6 +114,31 @@ report-excerpts-bad: $(CLOCK_REPORTS) $(TIMING_REPORTS)
 		2> $(EXCERPTS_BAD)/excerpts.log
 	grep "trunks.rpt is missing" $(EXCERPTS_BAD)/excerpts.log
 
+# Route check: the router's DRC report and the slack of each corner, against signoff/pending
+route_check = python3 scripts/check_route.py --drc $(1)/route_drc.rpt --slack $(1)/route_slack.rpt
+
+check-route: $(LAYOUT_DIR)/routed.odb
+	$(call route_check,$(LAYOUT_DIR))
+
+# The check must fail on a copy of the reports with one short added and slow setup made
+# negative. The copy's pending list has no route rows, so that nothing there excuses them.
+ROUTE_BAD := $(BUILD)/route_check_bad
+
+check-route-bad:
+	rm -rf $(ROUTE_BAD)
+	mkdir -p $(ROUTE_BAD)
+	cp $(LAYOUT_DIR)/route_drc.rpt $(ROUTE_BAD)/
+	printf 'violation type: Short\n\tsrcs: net:bad_a net:bad_b\n\tbbox = (100.0000, 100.0000) - (100.5000, 100.1400) on Layer met2\n' \
+		>> $(ROUTE_BAD)/route_drc.rpt
+	sed 's/^slow setup worst .*/slow setup worst -0.0500 ns, total -0.0500 ns/' $(LAYOUT_DIR)/route_slack.rpt > $(ROUTE_BAD)/route_slack.rpt
+	grep -v "^route_" signoff/pending > $(ROUTE_BAD)/pending
+	! $(call route_check,$(ROUTE_BAD)) --pending $(ROUTE_BAD)/pending > $(ROUTE_BAD)/check.log
+	cat $(ROUTE_BAD)/check.log
+	grep "^FAIL router DRC: .*Short on met2" $(ROUTE_BAD)/check.log
+	grep "^FAIL setup slack at slow: worst -0.0500 ns" $(ROUTE_BAD)/check.log
+
+.PHONY: check-route check-route-bad
+
 # CI: every step runs, and the last line counts them
 FLOORPLAN_CHECK = $(firstword $(wildcard scripts/check_floorplan.*))
 CI_STEP := scripts/ci_step.sh

@@ -49,6 +49,19 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+
+# Slack per corner for the route check
+set slack_report [open $layout_dir/route_slack.rpt w]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {check min_max} {setup max hold min} {
+        puts $slack_report [format "%s %s worst %.4f ns, total %.4f ns" $corner $check \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]]
+    }
+}
+close $slack_report
+
 write_db $layout_dir/routed.odb
 write_def $layout_dir/routed.def
 write_verilog $layout_dir/routed.v
