@@ -124,7 +124,7 @@ PICTURE_DEF = $(lastword $(wildcard $(addprefix $(LAYOUT_DIR)/,floorplan.def pla
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/placed.odb
 cts: $(LAYOUT_DIR)/cts.odb
-route: $(LAYOUT_DIR)/routed.odb
+route: $(LAYOUT_DIR)/routed.odb check-route
 eco: $(LAYOUT_DIR)/eco.odb
 antenna: $(LAYOUT_DIR)/antenna.odb
 final: $(LAYOUT_DIR)/final.odb
