@@ -77,6 +77,7 @@ module sre_sequencer (
     logic       receiving_now;
     logic       write;
     logic       frame_complete;
+    logic       tail_start;
     logic [8:0] rows_clamped;
 
     always_comb begin
@@ -87,6 +88,7 @@ module sre_sequencer (
         receiving_now = row_start | (receiving & ~lsync_q & ~fsync_q);
         write = receiving_now & valid_q & (col_next <= LAST_COLUMN);
         frame_complete = write & ~accept & (col_next == LAST_COLUMN) & (row_next == last_row);
+        tail_start = row_start & ~accept & (row_next == last_row);
 
         if (snap_frame_rows < 9'd16) begin
             rows_clamped = 9'd16;
@@ -152,6 +154,8 @@ module sre_sequencer (
     end
 
     // line period
+    // Stored only at the line sync of the last row. A deferred report is taken after the next frame
+    // has started, and it must still show the period of its own frame.
     logic [15:0] period_count;
     logic [15:0] period_measured;
 
@@ -173,7 +177,7 @@ module sre_sequencer (
             end else if (period_count != 16'hffff) begin
                 period_count <= period_count + 16'd1;
             end
-            if (row_start && !accept) begin
+            if (tail_start) begin
                 line_period <= period_measured;
             end
         end
@@ -184,10 +188,8 @@ module sre_sequencer (
     logic [15:0] tail_timer;
     logic [2:0]  tail_ticks;
     logic        tail_tick;
-    logic        tail_start;
 
     always_comb begin
-        tail_start = row_start & ~accept & (row_next == last_row);
         tail_tick = tail_timing & (tail_timer == 16'd0);
     end
 
