@@ -60,13 +60,17 @@ $(GRADE_VIEWS): $(VIEWS_STAMP)
 # The script writes every view in one run
 $(VIEW_FILES): $(GRADE_VIEWS) ;
 
-# Testbench in Verilator, as sign-off runs it
-BENCH_DIR := $(BUILD)/bench
+# Testbench in Verilator, as sign-off runs it. BENCH_DEFINES (such as SRE_LANES=16) builds
+# in a folder of its own, so that the default bench stays as it is.
+BENCH_DEFINES ?=
+empty :=
+space := $(empty) $(empty)
+BENCH_DIR := $(BUILD)/bench$(subst $(space),,$(subst =,_,$(foreach define,$(BENCH_DEFINES),_$(define))))
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 $(BENCH_BIN): $(RTL) $(BENCH_FILES) design.json
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) \
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) $(addprefix +define+,$(BENCH_DEFINES)) \
 	    --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj $(RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 

@@ -89,7 +89,8 @@
       "+test=both_resets",
       "+test=blanking",
       "+test=ahb",
-      "+test=restart"
+      "+test=restart",
+      "+test=frame_end"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,8 +1,12 @@
 // Reference model of the rectification, residual and solver arithmetic
 package sre_model_pkg;
 
-    // sizes
+    // sizes, with the lane count of the design under test
+`ifdef SRE_LANES
+    parameter int LANES = `SRE_LANES;
+`else
     parameter int LANES = 48;
+`endif
     parameter int PASSES = 96 / LANES;
     parameter int PASSES_RUN = (PASSES < 4) ? PASSES : 4;
     parameter int SEARCH_RANGE = PASSES_RUN * LANES;

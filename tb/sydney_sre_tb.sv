@@ -145,6 +145,7 @@ module sydney_sre_tb;
         int cut_cycle;
         int restart_gap;
         int line_period;
+        int first_line;
         int gap_mode;
         bit expect_accept;
         sre_image source_left;
@@ -167,6 +168,7 @@ module sydney_sre_tb;
             cut_cycle = 0;
             restart_gap = 2;
             line_period = LINE_PERIOD;
+            first_line = 0;
             gap_mode = GAPS_NONE;
             expect_accept = 1'b1;
             source_left = new(sent_rows);
@@ -210,7 +212,15 @@ module sydney_sre_tb;
     wire ahb_hresp;
     wire irq;
 
+    // The lane count is set only for a build with SRE_LANES, so that the default bench also runs
+    // on a netlist, which has no parameter.
+`ifdef SRE_LANES
+    sydney_sre #(
+        .LANES (LANES)
+    ) dut (
+`else
     sydney_sre dut (
+`endif
         .clk_core         (clk_core),
         .rst_core_n       (rst_core_n),
         .HCLK             (HCLK),
@@ -1067,7 +1077,7 @@ module sydney_sre_tb;
                     end
                 end
                 sent = 0;
-                line_end = f.line_period;
+                line_end = (y == 0 && f.first_line > 0) ? f.first_line : f.line_period;
                 if (f.cut_cycle > 0 && y == f.rows_sent + f.blank_rows - 1) begin
                     line_end = f.cut_cycle;
                 end
@@ -2585,6 +2595,377 @@ module sydney_sre_tb;
     endtask
 
     //------------------------------------------------------------------
+    // Frame ends against the next frame start
+    //------------------------------------------------------------------
+
+    // At 48 lanes the cases run at the shortest line, 1,800 cycles. From 24 lanes down the passes
+    // need 3,074 cycles a line, and the cases take the sensor's 3,302.
+    localparam int END_LINE = (PASSES_RUN > 2) ? 3302 : LINE_PERIOD;
+    localparam int END_PASSES = 756 * PASSES_RUN + 50;
+    localparam logic [7:0] DEFERRED = 8'h10;
+    localparam homography_t IDENTITY = 288'h40000000_00000000_00000000_00000000_40000000_00000000_00000000_00000000_40000000;
+
+    typedef struct {
+        logic [7:0] status;
+        logic [95:0] angles;
+        int count;
+    } outcome_t;
+
+    // First accepted isp_fsync after the line sync T of row 15: the fifth tail tick comes at
+    // T + 1 + 5 line periods, the last burst 24 cycles after it, and the tail ends as the array goes
+    // idle, END_PASSES after the burst start. That is T + 10,587 at 48 lanes and 1,800-cycle lines,
+    // and T + 5 x 3,302 + 3,099 at 16 lanes.
+    function automatic int first_start(int line_period);
+        return 5 * line_period + 25 + END_PASSES;
+    endfunction
+
+    // Random luma in both cameras, the same under every simulator and seed
+    function automatic frame_record random_frame(int number, int seed, int line_period);
+        frame_record f;
+
+        f = new(number, ROWS, ROWS);
+        f.line_period = line_period;
+        for (int y = 0; y < ROWS; y++) begin
+            for (int x = 0; x < WIDTH; x++) begin
+                f.source_left.set(x, y, 8'(scene_painter::lattice(x, y, seed)));
+                f.source_right.set(x, y, 8'(scene_painter::lattice(x, y, seed + 5000)));
+            end
+        end
+        return f;
+    endfunction
+
+    // Left row 13, the last one searched, is flat from strip 40 on. The frame's last residual then
+    // leaves the array at least 113 cycles before the rows are done, and its sums are complete
+    // before the next frame start can be accepted. This keeps a lost report out of cases 2 to 6.
+    function automatic void end_rows_early(frame_record f);
+        for (int x = 40 * STRIP_WIDTH; x < WIDTH; x++) begin
+            f.source_left.set(x, ROWS - 3, 8'd128);
+        end
+    endfunction
+
+    // Residuals of a frame that ran on zero angles, which the loads of these cases give
+    function automatic void zero_angle_residuals(frame_record f, settings_t s, int first_row, int last_row, inout strip_result_t residuals[$]);
+        sre_image left;
+        sre_image right;
+        int reach_clamps;
+        int edge_clamps;
+        int partial;
+
+        left = new(f.rows);
+        right = new(f.rows);
+        reach_clamps = 0;
+        edge_clamps = 0;
+        partial = 0;
+        for (int y = 0; y < f.rows; y++) begin
+            sre_model::remap_row(f.source_left, IDENTITY, y, f.rows, left, reach_clamps, edge_clamps);
+            sre_model::remap_row(f.source_right, IDENTITY, y, f.rows, right, reach_clamps, edge_clamps);
+        end
+        for (int row = first_row; row <= last_row; row++) begin
+            sre_model::row_residuals(left, right, row, s.texture_gate, SEARCH_RANGE - LANES, residuals, partial);
+        end
+    endfunction
+
+    // The frame's solve, bit for bit, with the settings of its own start and zero angles in force
+    function automatic outcome_t zero_angle_outcome(frame_record f, settings_t s);
+        outcome_t outcome;
+        strip_result_t residuals[$];
+        solve_result_t model;
+
+        zero_angle_residuals(f, s, 2, f.rows - 3, residuals);
+        model = sre_solver_model::solve_step(residuals, make_angles(0.0, 0.0, 0.0), make_angles(0.0, 0.0, 0.0), solver_settings(s));
+        outcome.count = model.count;
+        outcome.angles = '0;
+        outcome.status = 8'h02;
+        if (model.count >= s.min_residuals) begin
+            outcome.status = sre_fp32_model::damped_step(model.jtj, model.jte, s.damping, s.epsilon, s.pivot_min, s.max_step, 96'h0, 32'h0, outcome.angles);
+        end
+        if (!outcome.status[STATUS_APPLIED]) begin
+            fail($sformatf("frame %0d: the model rejects its solve (status %h), so the case checks no angles", f.number, outcome.status));
+        end
+        return outcome;
+    endfunction
+
+    function automatic bit last_strip_measured(frame_record f, settings_t s);
+        strip_result_t residuals[$];
+
+        zero_angle_residuals(f, s, f.rows - 3, f.rows - 3, residuals);
+        return residuals[STRIPS - 1].accepted;
+    endfunction
+
+    // The next frame started at the gap the case gives, and was accepted
+    function automatic void check_start(frame_record previous, frame_record next, int gap);
+        longint distance;
+
+        distance = next.fsync_cycle - previous.lsync_cycle[previous.rows - 1];
+        if (distance != gap) begin
+            fail($sformatf("frame %0d started at T + %0d, not T + %0d", next.number, distance, gap));
+        end
+        if (next.row_cycle.size() == 0) begin
+            fail($sformatf("frame %0d gave no rows at rect_*, so its start at T + %0d was dropped", next.number, distance));
+        end
+    endfunction
+
+    function automatic void check_report(report_t r, frame_record f, outcome_t expected, logic [7:0] status, int frames);
+        if (r.residual_count != expected.count) begin
+            fail($sformatf("frame %0d report: RESIDUAL_COUNT %0d, model %0d", f.number, r.residual_count, expected.count));
+        end
+        if (r.solver_status !== status) begin
+            fail($sformatf("frame %0d report: SOLVER_STATUS %h, expected %h", f.number, r.solver_status, status));
+        end
+        if (r.line_period != f.line_period) begin
+            fail($sformatf("frame %0d report: LINE_PERIOD %0d, expected %0d", f.number, r.line_period, f.line_period));
+        end
+        if (r.frame_count != frames || r.dropped_frames != 0) begin
+            fail($sformatf("frame %0d report: FRAME_COUNT %0d and DROPPED_FRAMES %0d, expected %0d and 0", f.number, r.frame_count, r.dropped_frames, frames));
+        end
+    endfunction
+
+    function automatic void check_angles(report_t r, logic [95:0] expected, string what);
+        if (r.angles !== expected) begin
+            fail($sformatf("%s: angles %h %h %h (roll, pitch, yaw), expected %h %h %h", what, r.angles[31:0], r.angles[63:32], r.angles[95:64], expected[31:0], expected[63:32], expected[95:64]));
+        end
+    endfunction
+
+    // wait_after_last_row returns in the cycle before the one it names, and the source drives the
+    // frame start in the cycle after that
+    task automatic send_after(frame_record previous, frame_record next, int gap);
+        wait_after_last_row(previous, gap - 1);
+        send_frame(next);
+        check_start(previous, next, gap);
+    endtask
+
+    // Case 1: frame 1's last residual comes from strip 46 of row 13, which ends the last pass at any
+    // lane count and leaves the array one cycle before the rows are done. Frame 2 starts 13 cycles
+    // after the first accepted cycle (T + 5 line periods + 1,600 at 48 lanes), with that residual
+    // still in the queue.
+    task automatic frame_end_lost_report(settings_t s);
+        frame_record f1;
+        frame_record f2;
+        outcome_t expected;
+        int seed;
+        int gap;
+
+        start_block(s, 1'b0);
+        seed = 1100;
+        f1 = random_frame(1, seed, END_LINE);
+        while (!last_strip_measured(f1, s) && seed < 1120) begin
+            seed++;
+            f1 = random_frame(1, seed, END_LINE);
+        end
+        if (!last_strip_measured(f1, s)) begin
+            fail("no seed gives a residual from strip 46 of row 13");
+        end
+        f2 = random_frame(2, seed + 1, END_LINE);
+        expected = zero_angle_outcome(f1, s);
+        gap = first_start(END_LINE) + 13;
+        send_frame(f1);
+        send_after(f1, f2, gap);
+
+        // frame 2 ran on zero angles, so frame 1's result could not apply at its start
+        if (reports.size() == 0) begin
+            fail("frame 1 gave no report by the end of frame 2");
+        end else begin
+            if (reports[0].cycle < f2.fsync_cycle) begin
+                fail("frame 1 reported before frame 2 started, so the case missed its timing");
+            end
+            check_report(reports[0], f1, expected, expected.status | DEFERRED, 2);
+            if (reports[0].h_left != IDENTITY || reports[0].h_right != IDENTITY) begin
+                fail("frame 1 report: the homographies of zero angles are not the identity");
+            end
+        end
+    endtask
+
+    // Case 2: frame 1's result applies at frame 3's start, early in frame 2's solve. Frame 2 was
+    // measured with zero angles, so its result, in force from frame 4, is its step alone.
+    task automatic frame_end_measured_angles(settings_t s);
+        frame_record f[4];
+        outcome_t expected;
+        int gap;
+
+        start_block(s, 1'b0);
+        for (int n = 0; n < 4; n++) begin
+            f[n] = random_frame(n + 1, 1200 + n, END_LINE);
+            end_rows_early(f[n]);
+        end
+        expected = zero_angle_outcome(f[1], s);
+        gap = first_start(END_LINE) + 37;
+        send_frame(f[0]);
+        for (int n = 1; n < 4; n++) begin
+            send_after(f[n - 1], f[n], gap);
+        end
+
+        // frame 3's report comes after frame 4's start and shows the angles in force there
+        if (reports.size() < 3) begin
+            fail($sformatf("%0d reports for the three frames before frame 4's end", reports.size()));
+        end else begin
+            if (reports[2].cycle < f[3].fsync_cycle) begin
+                fail("frame 3 reported before frame 4 started, so the case missed its timing");
+            end
+            check_angles(reports[2], expected.angles, "frame 4 runs on frame 2's result");
+        end
+    endtask
+
+    // Case 3: frame 1's result waits in the buffer through frame 2, and frame 3 starts about
+    // 1,500 cycles into frame 2's solve, past its commit point
+    task automatic frame_end_waiting_result(settings_t s);
+        frame_record f[3];
+        outcome_t expected;
+
+        start_block(s, 1'b0);
+        for (int n = 0; n < 3; n++) begin
+            f[n] = random_frame(n + 1, 1300 + n, END_LINE);
+            end_rows_early(f[n]);
+        end
+        expected = zero_angle_outcome(f[0], s);
+        send_frame(f[0]);
+        send_after(f[0], f[1], first_start(END_LINE) + 37);
+        send_after(f[1], f[2], first_start(END_LINE) + 1513);
+
+        // frame 2's report comes after frame 3's start and shows the angles frame 3 runs on
+        if (reports.size() < 2) begin
+            fail($sformatf("%0d reports for the two frames before frame 3's end", reports.size()));
+        end else begin
+            if (reports[1].cycle < f[2].fsync_cycle) begin
+                fail("frame 2 reported before frame 3 started, so the case missed its timing");
+            end
+            if (!reports[1].solver_status[STATUS_DEFERRED]) begin
+                fail($sformatf("frame 2 report: SOLVER_STATUS %h without DEFERRED", reports[1].solver_status));
+            end
+            check_angles(reports[1], expected.angles, "frame 3 runs on frame 1's result");
+        end
+    endtask
+
+    // Case 4: MAX_STEP is infinite for frame 1, and 1e-6 is committed during it, so that it applies
+    // at frame 2's start while frame 1's solve runs
+    task automatic frame_end_own_settings(settings_t s);
+        frame_record f[3];
+        outcome_t expected[2];
+        settings_t later;
+
+        s.max_step = 32'h7f80_0000;
+        later = s;
+        later.max_step = 32'h3586_37bd;
+        start_block(s, 1'b0);
+        for (int n = 0; n < 3; n++) begin
+            f[n] = random_frame(n + 1, 1400 + n, END_LINE);
+            end_rows_early(f[n]);
+        end
+        expected[0] = zero_angle_outcome(f[0], s);
+        expected[1] = zero_angle_outcome(f[1], later);
+        fork
+            send_frame(f[0]);
+            begin
+                repeat (5 * END_LINE) @(posedge clk_core);
+                ahb_write(ADDR_MAX_STEP, later.max_step);
+                staged = later;
+                commit(1'b0, 1'b1);
+            end
+        join
+        send_after(f[0], f[1], first_start(END_LINE) + 113);
+        send_after(f[1], f[2], first_start(END_LINE) + 37);
+
+        // frame 1's result applies at frame 3's start, and frame 2's report comes after it
+        if (reports.size() < 2) begin
+            fail($sformatf("%0d reports for the two frames before frame 3's end", reports.size()));
+        end else begin
+            check_report(reports[0], f[0], expected[0], expected[0].status | DEFERRED, 2);
+            check_report(reports[1], f[1], expected[1], expected[1].status | DEFERRED, 3);
+            check_angles(reports[1], expected[0].angles, "frame 3 runs on frame 1's result");
+        end
+    endtask
+
+    // Case 5: the sums are complete as the passes end, and the next frame starts at the first
+    // accepted cycle, in the cycle in which the solve starts
+    task automatic frame_end_solve_start(settings_t s);
+        frame_record f1;
+        frame_record f2;
+        outcome_t expected;
+
+        start_block(s, 1'b0);
+        f1 = random_frame(1, 1500, END_LINE);
+        for (int y = ROWS - 5; y < ROWS; y++) begin
+            for (int x = 560; x < WIDTH; x++) begin
+                f1.source_left.set(x, y, 8'd128);
+            end
+        end
+        f2 = random_frame(2, 1501, END_LINE);
+        end_rows_early(f2);
+        expected = zero_angle_outcome(f1, s);
+        send_frame(f1);
+        send_after(f1, f2, first_start(END_LINE));
+        if (reports.size() == 0) begin
+            fail("frame 1 gave no report by the end of frame 2");
+        end else begin
+            check_report(reports[0], f1, expected, expected.status | DEFERRED, 2);
+        end
+    endtask
+
+    // Case 6: frame 1 has 300 cycles more a line than frame 2, and its report comes after frame 2's
+    // row-1 line sync. At 16 lanes a line of legal length ends after the solve, so frame 2's first
+    // line keeps 1,800 cycles; the line syncs of rows 0 to 4 start no burst, so no pass is cut.
+    task automatic frame_end_line_period(settings_t s);
+        frame_record f1;
+        frame_record f2;
+        outcome_t expected;
+
+        start_block(s, 1'b0);
+        f1 = random_frame(1, 1600, END_LINE + 300);
+        end_rows_early(f1);
+        f2 = random_frame(2, 1601, END_LINE);
+        f2.first_line = LINE_PERIOD;
+        end_rows_early(f2);
+        expected = zero_angle_outcome(f1, s);
+        send_frame(f1);
+        send_after(f1, f2, first_start(END_LINE + 300) + 37);
+        if (reports.size() == 0) begin
+            fail("frame 1 gave no report by the end of frame 2");
+        end else begin
+            if (reports[0].cycle < f2.lsync_cycle[1]) begin
+                fail("frame 1 reported before frame 2's row-1 line sync, so the case missed its timing");
+            end
+            check_report(reports[0], f1, expected, expected.status | DEFERRED, 2);
+        end
+    endtask
+
+    // Six faults at the end of a frame; +frame_end_case=N runs case N alone
+    task automatic test_frame_end();
+        settings_t s;
+        int only;
+        int errors_before;
+
+        watchdog_limit = 4_000_000;
+        only = 0;
+        void'($value$plusargs("frame_end_case=%d", only));
+        s = default_settings();
+        s.calib_enable = 1'b1;
+        for (int number = 1; number <= 6; number++) begin
+            if (only != 0 && number != only) begin
+                continue;
+            end
+            errors_before = errors;
+            fail_context = $sformatf("case %0d", number);
+            case (number)
+                1: frame_end_lost_report(s);
+                2: frame_end_measured_angles(s);
+                3: frame_end_waiting_result(s);
+                4: frame_end_own_settings(s);
+                5: frame_end_solve_start(s);
+                default: frame_end_line_period(s);
+            endcase
+            fail_context = "";
+            if (errors == errors_before) begin
+                $display("frame_end case %0d: PASS", number);
+            end else begin
+                $display("frame_end case %0d: FAIL, %0d checks", number, errors - errors_before);
+            end
+
+            // the reader finishes its last report before the next reset
+            reader_enabled = 1'b0;
+            repeat (400) @(posedge clk_core);
+        end
+    endtask
+
+    //------------------------------------------------------------------
     // Main
     //------------------------------------------------------------------
 
@@ -2651,6 +3032,7 @@ module sydney_sre_tb;
             "blanking": test_blanking();
             "ahb": test_ahb();
             "restart": test_restart();
+            "frame_end": test_frame_end();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         repeat (20) @(posedge clk_core);
