@@ -3,6 +3,8 @@
 // six JtJ and three Jte products to 64-bit sums, all through one two-stage
 // multiplier over a 17-step schedule. The sums clear when the next frame brings its
 // first residual, and acc_ready follows rows_done once the last one has been added.
+// A frame that has ended finishes its queue, sums and count after the next frame start,
+// on its own intrinsics, while a frame start after an abandoned frame discards its work.
 module sre_normeq (
     input  logic         clk,
     input  logic         rst_n,
@@ -17,6 +19,7 @@ module sre_normeq (
     input  logic [15:0]  cx,
     input  logic [15:0]  cy,
     input  logic [23:0]  inv_focal,
+    output logic [15:0]  frame_focal,
     output logic [383:0] jtj,
     output logic [191:0] jte,
     output logic [15:0]  res_count,
@@ -51,8 +54,27 @@ module sre_normeq (
     logic        active;
     logic [4:0]  step;
     logic        begin_schedule;
+    logic        ready_pending;
+    logic        discard;
 
-    assign begin_schedule = (queued != 3'd0) && (!active || (step == LAST_STEP)) && !frame_start;
+    assign discard = frame_start && !ready_pending;
+    assign begin_schedule = (queued != 3'd0) && (!active || (step == LAST_STEP)) && !discard;
+
+    // Intrinsics of the frame. They follow the configuration in force, and hold from rows_done
+    // until the sums are complete, because the next frame start may bring a new set before
+    // the last queued residuals have run. inv_focal is derived from frame_focal, so it holds too.
+    logic [15:0] frame_cx;
+    logic [15:0] frame_cy;
+
+    sre_gated_register #(
+        .WIDTH (48)
+    ) u_intrinsics (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (!ready_pending),
+        .d       ({cy, cx, focal}),
+        .q       ({frame_cy, frame_cx, frame_focal})
+    );
 
     always_ff @(posedge clk) begin
         if (res_valid) begin
@@ -73,8 +95,8 @@ module sre_normeq (
 
     always_ff @(posedge clk) begin
         if (begin_schedule) begin
-            jr <= $signed({2'b00, cx}) - $signed({4'd0, strip, 8'd120});
-            ypos <= $signed({5'd0, row, 4'd0}) - $signed({2'b00, cy});
+            jr <= $signed({2'b00, frame_cx}) - $signed({4'd0, strip, 8'd120});
+            ypos <= $signed({5'd0, row, 4'd0}) - $signed({2'b00, frame_cy});
             error <= $signed(value);
         end
     end
@@ -200,7 +222,7 @@ module sre_normeq (
         if (product_tag == TAG_Q) begin
             rounded_sum = (50'(product) + 50'sd128) >>> 8;
         end else if (product_tag == TAG_JP) begin
-            rounded_sum = (50'(product) + $signed({14'd0, focal, 1'b1, 19'd0})) >>> 20;
+            rounded_sum = (50'(product) + $signed({14'd0, frame_focal, 1'b1, 19'd0})) >>> 20;
         end else begin
             rounded_sum = (50'(product) + 50'sd524288) >>> 20;
         end
@@ -269,11 +291,12 @@ module sre_normeq (
     assign high_sum = sum_word[low_tag < 4'd9 ? low_tag : 4'd0][63:32] + high_addend + {31'd0, low_carry};
 
     // The solver may still be converting the last frame's sums after frame_start, so they clear
-    // only when the new frame's first residual starts, or at rows_done if it has none.
+    // only when the new frame's first residual starts, or at rows_done if it has none. An ended
+    // frame's own queued residuals may still start after frame_start, and they do not clear.
     logic sums_stale;
     logic clear_sums;
 
-    assign clear_sums = sums_stale && (begin_schedule || rows_done);
+    assign clear_sums = sums_stale && !ready_pending && (begin_schedule || rows_done);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -323,13 +346,11 @@ module sre_normeq (
         assign jte[64*i +: 64] = sum_word[i + 6];
     end
 
-    // residual count, saturating
-    logic count_enable;
-
+    // residual count, saturating, cleared with the sums
+    logic        count_enable;
     logic [15:0] live_count;
-    logic        ready_pending;
 
-    assign count_enable = frame_start || (begin_schedule && (live_count != 16'hffff));
+    assign count_enable = clear_sums || (begin_schedule && (live_count != 16'hffff));
 
     sre_gated_reset_register #(
         .WIDTH (16)
@@ -338,12 +359,12 @@ module sre_normeq (
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (count_enable),
-        .d       (frame_start ? 16'd0 : live_count + 16'd1),
+        .d       (clear_sums ? {15'd0, begin_schedule} : live_count + 16'd1),
         .q       (live_count)
     );
 
-    // The frame's count is held from rows_done on, because a deferred report
-    // reads it after the next frame start has cleared the live count.
+    // The frame's count is held from the end of its sums, because a deferred report
+    // reads it after the next frame's first residual has cleared the live count.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             res_count <= '0;
@@ -353,6 +374,8 @@ module sre_normeq (
     end
 
     // control
+    // A frame start while ready_pending leaves the ended frame's residuals running. Only an
+    // abandoned frame, which never raises rows_done, has its queue and pipeline discarded.
     logic in_flight;
 
     assign in_flight = (queued != 3'd0) || active || operand_valid || stage1_valid || product_valid || low_valid || term_valid;
@@ -371,7 +394,7 @@ module sre_normeq (
             low_valid <= 1'b0;
             ready_pending <= 1'b0;
             acc_ready <= 1'b0;
-        end else if (frame_start) begin
+        end else if (discard) begin
             write_pointer <= '0;
             read_pointer <= '0;
             queued <= '0;
@@ -425,9 +448,14 @@ module sre_normeq (
 
     // the queue never overflows
     always_ff @(posedge clk) begin
-        if (!frame_start) begin
+        if (!discard) begin
             assert (!(res_valid && (queued == 3'(DEPTH)) && !begin_schedule));
         end
     end
+
+    // Every residual of a frame leaves the array before its rows_done, and the next frame
+    // brings its first one thousands of cycles after its start, so no residual arrives while
+    // the ended frame's sums are being completed.
+    sums_before_next_frame: assert property (@(posedge clk) ready_pending |-> !res_valid);
 
 endmodule

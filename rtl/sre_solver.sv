@@ -2,7 +2,9 @@
 // one multiplier, one divider and two converters, with a 32-word register file.
 // A load clamps the factory angles to the envelope and builds both homographies.
 // At acc_ready the damped step is solved, guarded and clamped, and the same build
-// follows. Results wait in a next-frame buffer that frame_start puts in force.
+// follows. Results wait in a next-frame buffer that frame_start puts in force, one
+// result at each frame start and in order. A frame's solve and report run on the
+// settings and angles latched at its tail_done, also after the next frame start.
 module sre_solver
     import sre_solver_pkg::*;
 (
@@ -69,6 +71,7 @@ module sre_solver
     logic         job_solve;
     logic         job_committed;
     logic         job_deferred;
+    logic         job_reported;
     logic         flag_pivot;
     logic         flag_step;
     logic         flag_angle;
@@ -81,13 +84,14 @@ module sre_solver
     );
 
     // buffer and frame state
-    logic next_valid;
-    logic next_is_load;
-    logic frame_seen;
-    logic envelope_state;
-    logic got_tail;
-    logic got_acc;
-    logic handled;
+    logic [95:0] angles_in_force;
+    logic        next_valid;
+    logic        next_is_load;
+    logic        frame_seen;
+    logic        envelope_state;
+    logic        got_tail;
+    logic        got_acc;
+    logic        handled;
 
     // pending load
     logic         load_pending;
@@ -113,16 +117,32 @@ module sre_solver
     logic low_count_report;
 
     assign start_load = (state == IDLE) && load_pending;
-    assign solve_request = acc_ready && calib_enable && (state == IDLE) && !load_pending && !next_is_load;
+    assign solve_request = acc_ready && frame_calib_enable && (state == IDLE) && !load_pending && !next_is_load;
 
-    // res_count settles long before acc_ready, so the residual gate is registered
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            low_count <= 1'b1;
-        end else begin
-            low_count <= (res_count < min_residuals);
-        end
-    end
+    // frame context
+    // The configuration and the angles in force may change at the next frame start, which can
+    // come before the ended frame's solve starts, so the solve reads them from this copy.
+    logic [95:0] frame_angles;
+    logic [31:0] frame_damping;
+    logic [31:0] frame_epsilon;
+    logic [31:0] frame_pivot_min;
+    logic [31:0] frame_max_step;
+    logic [15:0] frame_min_residuals;
+    logic        frame_calib_enable;
+
+    sre_gated_register #(
+        .WIDTH (241)
+    ) u_frame_context (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (tail_done),
+        .d       ({calib_enable, min_residuals, max_step, pivot_min, epsilon, damping, angles_in_force}),
+        .q       ({frame_calib_enable, frame_min_residuals, frame_max_step, frame_pivot_min,
+                   frame_epsilon, frame_damping, frame_angles})
+    );
+
+    // acc_ready can come in the cycle after tail_done, so the gate is not registered
+    assign low_count = (res_count < frame_min_residuals);
 
     assign start_solve = solve_request && !low_count;
     assign low_count_report = solve_request && low_count;
@@ -167,7 +187,6 @@ module sre_solver
     end
 
     // angles in force
-    logic [95:0] angles_in_force;
     logic        apply;
 
     assign apply = next_valid && (frame_start || !frame_seen);
@@ -208,13 +227,13 @@ module sre_solver
     assign special[5] = FP_YAW_LIMIT;
     assign special[6] = FP_PITCH_LIMIT;
     assign special[7] = FP_ANGLE_LIMIT;
-    assign special[8] = damping;
-    assign special[9] = epsilon;
-    assign special[10] = pivot_min;
-    assign special[11] = max_step;
-    assign special[12] = angles_in_force[31:0];
-    assign special[13] = angles_in_force[63:32];
-    assign special[14] = angles_in_force[95:64];
+    assign special[8] = frame_damping;
+    assign special[9] = frame_epsilon;
+    assign special[10] = frame_pivot_min;
+    assign special[11] = frame_max_step;
+    assign special[12] = frame_angles[31:0];
+    assign special[13] = frame_angles[63:32];
+    assign special[14] = frame_angles[95:64];
     assign special[15] = 32'd0;
 
     assign read_a = address_a[5] ? special[address_a[3:0]] : register_file[address_a[4:0]];
@@ -459,10 +478,16 @@ module sre_solver
     );
 
     // sequencer
+    // A solve that reaches OP_COMMIT while an earlier result still waits in the buffer holds
+    // there until a frame start has applied that result, because the angle copy and the build
+    // overwrite the buffer. Its status is known by then, so it reports as the hold begins. A
+    // load that arrives during the hold wins and ends the solve uncommitted.
+    logic result_waiting;
     logic job_end;
     logic reject;
 
-    assign job_end = (state == READ) && (instruction.op == OP_END);
+    assign result_waiting = (state == READ) && (instruction.op == OP_COMMIT) && next_valid;
+    assign job_end = (state == READ) && ((instruction.op == OP_END) || (result_waiting && load_pending));
     assign reject = flag_pivot || flag_nonfinite;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -475,6 +500,7 @@ module sre_solver
             issue <= 1'b0;
             job_solve <= 1'b0;
             job_committed <= 1'b0;
+            job_reported <= 1'b0;
             flag_pivot <= 1'b0;
             flag_step <= 1'b0;
             flag_angle <= 1'b0;
@@ -490,6 +516,7 @@ module sre_solver
                         camera <= 1'b0;
                         job_solve <= !start_load;
                         job_committed <= start_load;
+                        job_reported <= 1'b0;
                         flag_pivot <= 1'b0;
                         flag_step <= 1'b0;
                         flag_angle <= 1'b0;
@@ -527,8 +554,15 @@ module sre_solver
                             pc <= return_pc;
                         end
                         OP_COMMIT: begin
-                            job_committed <= 1'b1;
-                            pc <= pc + 8'd1;
+                            if (!next_valid) begin
+                                job_committed <= 1'b1;
+                                pc <= pc + 8'd1;
+                            end else if (load_pending) begin
+                                state <= IDLE;
+                            end else begin
+                                state <= READ;
+                                job_reported <= 1'b1;
+                            end
                         end
                         default: begin
                             issue <= 1'b1;
@@ -565,10 +599,6 @@ module sre_solver
     end
 
     // buffer state
-    logic commit;
-
-    assign commit = (state == READ) && (instruction.op == OP_COMMIT);
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             next_valid <= 1'b0;
@@ -595,7 +625,7 @@ module sre_solver
 
             if (job_end && job_committed) begin
                 next_valid <= 1'b1;
-            end else if (apply || start_load || commit) begin
+            end else if (apply || start_load) begin
                 next_valid <= 1'b0;
             end
 
@@ -603,9 +633,10 @@ module sre_solver
                 envelope_state <= flag_envelope;
             end
 
-            if (start_solve) begin
+            // a result that did not apply at the first frame start after its frame ended
+            if (tail_done) begin
                 job_deferred <= 1'b0;
-            end else if (frame_start && (state != IDLE) && job_solve) begin
+            end else if (frame_start) begin
                 job_deferred <= 1'b1;
             end
         end
@@ -613,11 +644,15 @@ module sre_solver
 
     // end-of-frame report
     logic       solve_report;
+    logic       hold_report;
+    logic       step_accepted;
     logic       tail_report;
     logic       report;
     logic [7:0] status;
 
-    assign solve_report = job_end && job_solve;
+    assign hold_report = result_waiting && !load_pending && !job_reported;
+    assign solve_report = (job_end && job_solve && !job_reported) || hold_report;
+    assign step_accepted = job_committed || hold_report;
     assign tail_report = got_tail && got_acc && !handled && !solve_report && !low_count_report;
     assign report = solve_report || low_count_report || tail_report;
 
@@ -625,12 +660,12 @@ module sre_solver
         status = '0;
         status[7] = envelope_state;
         if (solve_report) begin
-            status[0] = job_committed;
+            status[0] = step_accepted;
             status[2] = flag_pivot;
             status[3] = flag_nonfinite;
-            status[4] = job_committed && job_deferred;
-            status[5] = flag_step;
-            status[6] = flag_angle;
+            status[4] = step_accepted && (job_deferred || frame_start || hold_report);
+            status[5] = step_accepted && flag_step;
+            status[6] = step_accepted && flag_angle;
         end else if (low_count_report) begin
             status[1] = 1'b1;
         end
@@ -649,14 +684,13 @@ module sre_solver
                 solver_status <= status;
             end
 
-            if (frame_start) begin
-                got_tail <= 1'b0;
+            // A frame's report state opens at its tail_done and not at the next frame start,
+            // which may come before the frame's sums are complete.
+            if (tail_done) begin
+                got_tail <= 1'b1;
                 got_acc <= 1'b0;
                 handled <= 1'b0;
             end else begin
-                if (tail_done) begin
-                    got_tail <= 1'b1;
-                end
                 if (acc_ready) begin
                     got_acc <= 1'b1;
                 end
@@ -666,6 +700,10 @@ module sre_solver
             end
         end
     end
+
+    // A frame's solve ends within the next frame, long before that frame's tail_done
+    // replaces the context it reads.
+    context_held: assert property (@(posedge clk) tail_done |-> !(job_solve && (state != IDLE)));
 
     sre_gated_reset_register #(
         .WIDTH (96)

@@ -27,6 +27,7 @@ package sre_solver_pkg;
     localparam logic [1:0] B_NEG_ABS = 2'd3;
 
     // job flags set by MIN, MAX and CMPLT
+    localparam logic [3:0] FLAG_NONE = 4'd0;
     localparam logic [3:0] FLAG_PIVOT = 4'd1;
     localparam logic [3:0] FLAG_STEP = 4'd2;
     localparam logic [3:0] FLAG_ANGLE = 4'd3;
@@ -198,6 +199,10 @@ package sre_solver_pkg;
         word = arith(op, dst, src_a, src_b, 1'b0, mod_b);
         word.aux = flag;
         return word;
+    endfunction
+
+    function automatic instruction_t copy(logic [5:0] dst, logic [5:0] src_a);
+        return limit(OP_MAX, dst, src_a, src_a, B_PLAIN, FLAG_NONE);
     endfunction
 
     function automatic instruction_t convert(logic [5:0] dst, logic [3:0] source, logic [5:0] scale,

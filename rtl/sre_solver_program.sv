@@ -94,19 +94,25 @@ module sre_solver_program
             SOLVE + 8'd55: word = limit(OP_MIN, X3, X3, K_MAX_STEP, B_ABS, FLAG_STEP);
 
             // new right angles, clamped to the envelope
-            SOLVE + 8'd56: word = control(OP_COMMIT, 8'd0);
-            SOLVE + 8'd57: word = add(R_ROLL, K_FORCE_ROLL, X1);
-            SOLVE + 8'd58: word = limit(OP_MAX, R_ROLL, R_ROLL, K_ROLL_LIMIT, B_NEG, FLAG_ANGLE);
-            SOLVE + 8'd59: word = limit(OP_MIN, R_ROLL, R_ROLL, K_ROLL_LIMIT, B_PLAIN, FLAG_ANGLE);
-            SOLVE + 8'd60: word = add(R_YAW, K_FORCE_YAW, X3);
-            SOLVE + 8'd61: word = limit(OP_MAX, R_YAW, R_YAW, K_YAW_LIMIT, B_NEG, FLAG_ANGLE);
-            SOLVE + 8'd62: word = limit(OP_MIN, R_YAW, R_YAW, K_YAW_LIMIT, B_PLAIN, FLAG_ANGLE);
-            SOLVE + 8'd63: word = add(T1, K_FORCE_PITCH, X2);
-            SOLVE + 8'd64: word = sub(T2, L_PITCH, K_PITCH_LIMIT);
-            SOLVE + 8'd65: word = limit(OP_MAX, T1, T1, T2, B_PLAIN, FLAG_ANGLE);
-            SOLVE + 8'd66: word = add(T2, L_PITCH, K_PITCH_LIMIT);
-            SOLVE + 8'd67: word = limit(OP_MIN, R_PITCH, T1, T2, B_PLAIN, FLAG_ANGLE);
-            SOLVE + 8'd68: word = control(OP_JUMP, BUILD);
+            SOLVE + 8'd56: word = add(X1, K_FORCE_ROLL, X1);
+            SOLVE + 8'd57: word = limit(OP_MAX, X1, X1, K_ROLL_LIMIT, B_NEG, FLAG_ANGLE);
+            SOLVE + 8'd58: word = limit(OP_MIN, X1, X1, K_ROLL_LIMIT, B_PLAIN, FLAG_ANGLE);
+            SOLVE + 8'd59: word = add(X3, K_FORCE_YAW, X3);
+            SOLVE + 8'd60: word = limit(OP_MAX, X3, X3, K_YAW_LIMIT, B_NEG, FLAG_ANGLE);
+            SOLVE + 8'd61: word = limit(OP_MIN, X3, X3, K_YAW_LIMIT, B_PLAIN, FLAG_ANGLE);
+            SOLVE + 8'd62: word = add(X2, K_FORCE_PITCH, X2);
+            SOLVE + 8'd63: word = sub(T2, L_PITCH, K_PITCH_LIMIT);
+            SOLVE + 8'd64: word = limit(OP_MAX, X2, X2, T2, B_PLAIN, FLAG_ANGLE);
+            SOLVE + 8'd65: word = add(T2, L_PITCH, K_PITCH_LIMIT);
+            SOLVE + 8'd66: word = limit(OP_MIN, X2, X2, T2, B_PLAIN, FLAG_ANGLE);
+
+            // The angle registers and the next-frame buffer may still hold an earlier result
+            // that waits for a frame start, so nothing is written to them before the commit.
+            SOLVE + 8'd67: word = control(OP_COMMIT, 8'd0);
+            SOLVE + 8'd68: word = copy(R_ROLL, X1);
+            SOLVE + 8'd69: word = copy(R_YAW, X3);
+            SOLVE + 8'd70: word = copy(R_PITCH, X2);
+            SOLVE + 8'd71: word = control(OP_JUMP, BUILD);
 
             // build: intrinsics, then the common vertical offset m
             BUILD + 8'd0: word = convert(F, INT_FOCAL, 6'd4, 1'b0);

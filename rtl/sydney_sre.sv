@@ -140,6 +140,7 @@ module sydney_sre #(
     logic [191:0] jte;
     logic [15:0]  res_count;
     logic         acc_ready;
+    logic [15:0]  frame_focal;
 
     sre_sequencer u_sequencer (
         .clk             (clk_core),
@@ -303,6 +304,7 @@ module sydney_sre #(
         .cx          (cfg_cx),
         .cy          (cfg_cy),
         .inv_focal   (inv_focal),
+        .frame_focal (frame_focal),
         .jtj         (jtj),
         .jte         (jte),
         .res_count   (res_count),
@@ -320,7 +322,7 @@ module sydney_sre #(
         .jte             (jte),
         .res_count       (res_count),
         .calib_enable    (cfg_calib_enable),
-        .focal           (cfg_focal),
+        .focal           (frame_focal),
         .cx              (cfg_cx),
         .cy              (cfg_cy),
         .damping         (cfg_damping),
