@@ -2773,6 +2773,9 @@ module sydney_sre_tb;
                 fail("frame 1 report: the homographies of zero angles are not the identity");
             end
         end
+
+        // frame 2 reports too, once a frame
+        wait_report(2, 40000, "case 1: frame 2");
     endtask
 
     // Case 2: frame 1's result applies at frame 3's start, early in frame 2's solve. Frame 2 was
@@ -2806,7 +2809,10 @@ module sydney_sre_tb;
     endtask
 
     // Case 3: frame 1's result waits in the buffer through frame 2, and frame 3 starts about
-    // 1,500 cycles into frame 2's solve, past its commit point
+    // 1,500 cycles into frame 2's solve, past its commit point. Frame 2's solve finds frame 1's
+    // result waiting, so it reports DEFERRED and holds until frame 3's start has applied that
+    // result. Frame 3's own solve then finds frame 2's result waiting in turn, so its report shows
+    // the angles in force during frame 3.
     task automatic frame_end_waiting_result(settings_t s);
         frame_record f[3];
         outcome_t expected;
@@ -2820,18 +2826,16 @@ module sydney_sre_tb;
         send_frame(f[0]);
         send_after(f[0], f[1], first_start(END_LINE) + 37);
         send_after(f[1], f[2], first_start(END_LINE) + 1513);
+        wait_report(3, 40000, "case 3: frame 3");
 
-        // frame 2's report comes after frame 3's start and shows the angles frame 3 runs on
-        if (reports.size() < 2) begin
-            fail($sformatf("%0d reports for the two frames before frame 3's end", reports.size()));
-        end else begin
-            if (reports[1].cycle < f[2].fsync_cycle) begin
-                fail("frame 2 reported before frame 3 started, so the case missed its timing");
-            end
+        if (reports.size() == 3) begin
             if (!reports[1].solver_status[STATUS_DEFERRED]) begin
                 fail($sformatf("frame 2 report: SOLVER_STATUS %h without DEFERRED", reports[1].solver_status));
             end
-            check_angles(reports[1], expected.angles, "frame 3 runs on frame 1's result");
+            if (reports[2].cycle < f[2].lsync_cycle[f[2].rows - 1]) begin
+                fail("frame 3 reported before its last row, so the case missed its timing");
+            end
+            check_angles(reports[2], expected.angles, "frame 3 runs on frame 1's result");
         end
     endtask
 
