@@ -130,9 +130,9 @@ core until CTRL.COMMIT is written (see the specification, section
 Configuration). The registers from 0x080 up are copies of the last status report
 of the core.
 
-======  ====================  ======  ==========  ====================================================
+======  ====================  ======  ==========  ========================================================
 Offset  Name                  Access  Reset       Contents
-======  ====================  ======  ==========  ====================================================
+======  ====================  ======  ==========  ========================================================
 0x000   ID                    RO      0x53524501  block identifier
 0x004   CTRL                  RW      0x00000001  control, see below
 0x008   STATUS                RO      none        live state, see below
@@ -160,7 +160,7 @@ Offset  Name                  Access  Reset       Contents
 0x08C   SOLVER_STATUS         RO      0x00000000  [7:0] outcome of the frame's solve, see below
 0x090   RESIDUAL_COUNT        RO      0x00000000  [15:0] residuals accepted in the frame
 0x094   FRAME_COUNT           RO      0x00000000  [15:0] accepted frames, wrapping
-0x098   LINE_PERIOD           RO      0x00000000  [15:0] cycles between the last two line syncs
+0x098   LINE_PERIOD           RO      0x00000000  [15:0] cycles between the line syncs of rows H-2 and H-1
 0x09C   DROPPED_FRAMES        RO      0x00000000  [7:0] dropped frames, saturating
 0x0A0   REACH_CLAMPS_LEFT     RO      0x00000000  [23:0] reach clamps of the left camera
 0x0A4   REACH_CLAMPS_RIGHT    RO      0x00000000  [23:0] reach clamps of the right camera
@@ -168,7 +168,7 @@ Offset  Name                  Access  Reset       Contents
 0x0AC   EDGE_CLAMPS_RIGHT     RO      0x00000000  [23:0] edge clamps of the right camera
 0x0C0   H_LEFT0 to H_LEFT8    RO      0x00000000  left homography, h00 h01 h02 h10 h11 h12 h20 h21 h22
 0x100   H_RIGHT0 to H_RIGHT8  RO      0x00000000  right homography, same order
-======  ====================  ======  ==========  ====================================================
+======  ====================  ======  ==========  ========================================================
 
 The H registers are 4 bytes apart, so H_LEFT8 is at 0x0E0 and H_RIGHT8 at 0x120.
 Their formats are those of the specification, section Row coefficients.
@@ -232,18 +232,18 @@ counts it.
 SOLVER_STATUS
 -------------
 
-===  =============  =====================================================================
+===  =============  =======================================================================
 Bit  Field          Meaning
-===  =============  =====================================================================
+===  =============  =======================================================================
 0    APPLIED        a step was accepted and its homographies built
 1    LOW_COUNT      fewer than MIN_RESIDUALS residuals, no solve
 2    LOW_PIVOT      a pivot below PIVOT_MIN or NaN, step rejected
 3    NOT_FINITE     an infinite or NaN result in the solve, step rejected
-4    DEFERRED       the next frame started during the solve
+4    DEFERRED       the result did not apply at the first frame start after the frame ended
 5    STEP_CLAMPED   a step component was clamped to MAX_STEP
 6    ANGLE_CLAMPED  a new right angle was clamped to the envelope
 7    ENVELOPE       the extrinsics of the last load built before the report were clamped
-===  =============  =====================================================================
+===  =============  =======================================================================
 
 DEFERRED, STEP_CLAMPED and ANGLE_CLAMPED appear only together with APPLIED. A
 frame whose solve was skipped (CALIB_ENABLE at 0, or a load in progress)
@@ -253,15 +253,15 @@ envelope.
 Status timing
 -------------
 
-The core reports once a frame, at the end of the solve, or after the tail when
-no solve runs (see the specification, section Loads, buffer and reports). All
+The core reports once a frame, at the end of the solve or where it begins to
+hold for an earlier result, or after the tail when no solve runs (see the specification, section Loads, buffer and reports). All
 registers from 0x080 up then change in the same ``HCLK`` cycle, 2 to 3 ``HCLK``
 cycles after the report, and hold until the next report. ANGLE_* and the H
 registers are the values in force at the report, which are those of the next
 frame when it started before the report. A step applied by that report shows in
-the next frame's report. The counters describe the frame that has just ended,
-except DROPPED_FRAMES and FRAME_COUNT, which count since the core reset up to
-the report.
+the next frame's report. The counters and SOLVER_STATUS describe the frame that has just ended, also when
+the next frame started before the report, except DROPPED_FRAMES and FRAME_COUNT,
+which count since the core reset up to the report.
 
 The copies read 0 while the core is in reset, after ``HRESETn``, and after a
 core reset, until the next report arrives.
@@ -321,7 +321,9 @@ resource, or states that their order is free.
        domains are out of reset.
    * - Solver result and the next frame start
      - A result finished before the frame start applies to that frame. A later
-       one waits one more frame and reports DEFERRED.
+       one waits one more frame and reports DEFERRED. Results apply in order,
+       one at each frame start, and a solve that would replace a waiting
+       result reports DEFERRED and holds until that result has applied.
    * - ``isp_fsync`` during the tail of the previous frame
      - The new frame is dropped (DROPPED_FRAMES, FRAME_DROPPED) and the tail
        goes on.

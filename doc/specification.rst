@@ -134,9 +134,11 @@ that would start row H, whichever comes first. Later line syncs and pixels are
 ignored up to the next ``isp_fsync``.
 
 The line period is the number of cycles between two consecutive line syncs of
-an accepted frame. Rows 1 to H-1 each give a value (16 bits, saturating at
-65,535). It is not measured across vertical blanking and holds its last value
-between frames.
+an accepted frame (16 bits, saturating at 65,535). The value kept for the tail
+and the report is the one between the line syncs of rows H-2 and H-1. It is not
+measured across vertical blanking and holds until the last row of the next
+accepted frame, so a report that comes after the next frame has started still
+gives its own frame's value.
 
 Frame acceptance
 ----------------
@@ -692,10 +694,11 @@ jy    sat24(rnd(jr q, 20)), that is -x' y' / f    Q.4, 24 bits
 ====  ==========================================  =============
 
 Here rnd(v, n) = floor((v + 2\ :sup:`n-1`) / 2\ :sup:`n`) and sat24 clamps to
-the signed 24-bit range. FOCAL, CX and CY are those of the configuration in
-force, and inv_focal = round(2\ :sup:`28` / FOCAL) in Q0.24 (rounding half up,
+the signed 24-bit range. FOCAL, CX and CY are those of the frame's own
+configuration, which the unit holds from the end of the rows until the sums are
+complete, and inv_focal = round(2\ :sup:`28` / FOCAL) in Q0.24 (rounding half up,
 saturating at 2\ :sup:`24` - 1, which FOCAL 0 to 16 give) comes from the solver,
-which recomputes it over 30 cycles whenever FOCAL changes. At reset it is 23,302 for 720.0.
+which recomputes it over 30 cycles whenever that FOCAL changes. At reset it is 23,302 for 720.0.
 
 Sums
 ----
@@ -703,7 +706,12 @@ Sums
 For each residual the unit adds the six products jr jr, jr jp, jr jy, jp jp,
 jp jy and jy jy (JtJ, Q.8) and the three products jr e, jp e and jy e (Jte,
 Q.12) to 64-bit signed sums. The count of residuals is 16 bits and saturates at
-65,535. Sums and count clear at frame start. Since \|J\| < 2\ :sup:`21` and a
+65,535. Sums and count clear at the next frame's first residual. A frame start
+discards the queued residuals of an abandoned frame, but those of a frame that
+ended still run, and its sums, count, solve and report complete after the next
+frame has started. That frame's first residual comes thousands of cycles after
+its start, and an RTL assertion checks that it never meets the ended frame's
+sums. Since \|J\| < 2\ :sup:`21` and a
 frame has at most 47 x 476 = 22,372 residuals, the sums cannot overflow.
 
 One 25 x 24 signed multiplier serves a residual in a fixed 17-step schedule. A
@@ -739,8 +747,10 @@ Solve
 
 The solve starts when the sums of a frame are complete, if CALIB_ENABLE is 1,
 no load is pending or waiting to apply, and the count is at least MIN_RESIDUALS.
-With fewer residuals it reports LOW_COUNT at once and keeps the angles. The
-steps, in this order, are:
+With fewer residuals it reports LOW_COUNT at once and keeps the angles. A
+frame's residuals, its solve and its report use the frame's own configuration,
+the set applied at its start, also after the next frame has started. The steps,
+in this order, are:
 
 1. A_ij = JtJ_ij 2\ :sup:`-8` and B_i = -Jte_i 2\ :sup:`-12`, for roll, pitch
    and yaw in that order.
@@ -761,12 +771,15 @@ steps, in this order, are:
    multiply or divide gave an infinite or NaN result, NOT_FINITE is set. Either
    ends the solve with the angles and homographies untouched.
 5. Each X_i is clamped to +-\|MAX_STEP\| (STEP_CLAMPED).
-6. The new right angles are the angles in force (the ones the frame was
-   measured with) plus the step. Roll is clamped to +-0.0032, yaw to +-0.0064
+6. The new right angles are the angles the frame was measured with (those in
+   force during the frame) plus the step. Roll is clamped to +-0.0032, yaw to +-0.0064
    and pitch to the left pitch +-0.0027 (ANGLE_CLAMPED).
-7. Both homographies are rebuilt into the next-frame buffer.
+7. The new angles are written and both homographies are rebuilt into the
+   next-frame buffer. If an earlier result still waits in the buffer, the solve
+   first reports, with DEFERRED, and holds until a frame start has applied that
+   result.
 
-A solve and its rebuild take 2,836 cycles from the end of the rows, well within
+A solve and its rebuild take 2,848 cycles from the end of the rows, well within
 the 20,000 that the blanking budget allows.
 
 Build
@@ -800,12 +813,18 @@ cycles.
 
 Each job writes the next-frame buffer. The buffer applies at the next frame
 start, or at once if no frame has started since the core reset, which is how
-the first build makes the core ready. A frame start that comes while a solve
-runs leaves its result waiting for the following frame start (DEFERRED). A load
-always wins over a solve, because a frame's residuals were measured with the
-old homographies. The solve of a frame in which a load arrives is skipped.
+the first build makes the core ready. Results apply in order, one at each frame
+start, and a result finished before a frame start applies to that frame. A
+result that does not apply at the first frame start after its frame ended
+reports DEFERRED. That is the case when a frame start comes between the end of
+the tail and the end of the solve, the cycle in which the solve starts
+included, and when the solve holds for an earlier result. A load always wins
+over a solve, because a frame's residuals were measured with the old
+homographies. The solve of a frame in which a load arrives is skipped, and a
+load that arrives while a solve holds ends that solve without a result.
 
-The solver reports once a frame: at the end of a solve, at once for LOW_COUNT,
+The solver reports once a frame: at the end of a solve or where it begins to
+hold, at once for LOW_COUNT,
 or after the end of the tail when no solve runs (CALIB_ENABLE at 0, or the
 solve skipped). A frame abandoned before its end gives no report. The reported
 angles are the right angles in force at the report. The interface document
