@@ -83,6 +83,18 @@ bench: $(BENCH_BIN)
 	    else echo "FAIL $$run ($$log)"; failed=1; fi; \
 	done; exit $$failed
 
+# The frame-end cases at 16 lanes, the smallest legal lane count, where the tail is
+# longest. The sign-off command's mutant check reads the RTL at its default of 48 lanes,
+# so this build stands outside it.
+BENCH_16_RUNS := +test=frame_end
+
+bench-16:
+	$(MAKE) bench BENCH_DEFINES=SRE_LANES=16 BENCH_RUNS=$(BENCH_16_RUNS)
+
+SIGNOFF_CHECKS += bench-16
+
+.PHONY: bench-16
+
 # Whole sign-off from a clean checkout: layout, the command, then the project's own checks,
 # which run whatever the command's verdict
 # Feed points of the supplies for the static drop: both ends of the met5 straps, where the
@@ -159,6 +171,7 @@ ci:
 	@$(CI_STEP) views $(MAKE) views
 	@$(CI_STEP) views_report git diff --exit-code views/grade_diff.txt
 	@$(CI_STEP) signoff_function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	@$(CI_STEP) bench_16_lanes $(MAKE) bench-16
 	@$(CI_STEP) synth $(MAKE) synth
 	@$(if $(wildcard tools/pnr.mk),$(CI_STEP) layout $(MAKE) $(CI_LAYOUT_TARGET),true)
 	@$(if $(FLOORPLAN_CHECK),$(CI_STEP) floorplan_check $(MAKE) check-floorplan,true)

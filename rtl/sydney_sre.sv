@@ -1,6 +1,10 @@
 // Sydney-SRE: stereo rectification and autocalibration
 module sydney_sre #(
+`ifdef SRE_LANES
+    parameter int LANES = `SRE_LANES
+`else
     parameter int LANES = 48
+`endif
 ) (
     // clocks, resets and test
     input  logic        clk_core,

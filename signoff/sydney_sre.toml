@@ -127,10 +127,3 @@ reason = "The configuration payload stays unchanged while the request is high. T
 scheme = "qualified"
 from = ["u_ahb.u_status.u_report_hold.gen_group*.group_q"]
 reason = "The frame report stays unchanged while its request is high. The bus side copies it through clock gates enabled from the synchronized request."
-
-# The frame-end cases at 16 lanes, the smallest legal lane count, where the tail is longest
-[[extra_bench]]
-top = "sydney_sre_tb"
-files = ["model/sre_model_pkg.sv", "tb/models/sky130_fd_sc_hd__sdlclkp_4.sv", "tb/models/sky130_fd_sc_hd__mux2_1.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/sydney_sre_tb.sv"]
-defines = ["SRE_LANES=16"]
-plusargs = ["+test=frame_end"]

@@ -212,15 +212,7 @@ module sydney_sre_tb;
     wire ahb_hresp;
     wire irq;
 
-    // The lane count is set only for a build with SRE_LANES, so that the default bench also runs
-    // on a netlist, which has no parameter.
-`ifdef SRE_LANES
-    sydney_sre #(
-        .LANES (LANES)
-    ) dut (
-`else
     sydney_sre dut (
-`endif
         .clk_core         (clk_core),
         .rst_core_n       (rst_core_n),
         .HCLK             (HCLK),
