@@ -297,13 +297,15 @@ and no strap crosses the store column's mid-height channel. Each macro's met4
 ring is joined from the straps above it, and the met4 straps carry the current
 down to the met1 rails of the cells.
 
-Sign-off feeds each rail over all of its met5 pin shapes, held at the ideal
-supply over their whole length, so its figures are the drop inside the block
-below the straps. met5 is the kit's top routing layer, so the chip's grid can
-join the straps only on met5, where they end at the core's west and east edges,
-10.12 um inside the die. The drop of the chip's grid up to the strap ends and
-along the straps themselves, about 3.5 mm each, comes on top, and the chip must
-budget it.
+met5 is the kit's top routing layer, so the chip's grid can join the straps only
+on met5, where they end at the core's west and east edges, 10.12 um inside the
+die. Both ends of every strap must be fed. Sign-off feeds each rail at just those
+points (the straps' ends at the two core edges, listed in the sign-off
+configuration), so its figures include the drop along the straps. A strap is about
+62 ohm end to end (met5 at 0.0285 ohm a square, 1.6 um wide, 3.47 mm long), and fed
+from one end only, the drop along the straps alone would be about four times that
+with both ends fed, above the 48 mV limit. The drop of the chip's grid up to the
+strap ends comes on top, and the chip must budget it.
 
 .. include:: interface_timing.rst
    :start-after: .. part ir

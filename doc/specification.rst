@@ -1347,7 +1347,9 @@ grid keeps about four fifths of its met5 straps, and sign-off judges its IR
 drop again.
 
 The static IR drop may be at most 3 % of 1.60 V (48 mV) per rail at the slow
-corner, with 6 mW for each active SRAM.
+corner, with 6 mW for each active SRAM. It is judged with the supply applied
+where the chip feeds the block, at both ends of each met5 strap that reaches the
+core's west or east edge.
 
 Grade views
 ===========

@@ -198,17 +198,17 @@ def power_tables(build, report, run):
             continue
         rail = match.group(1)
         average = re.search(r"Average IR drop\s*:\s*(\S+) V", read(build / f"signoff/sydney_sre/ir/{rail}.log"))
-        shapes = re.search(rf"{rail} over its (\d+) pin shapes on (\w+)", " ".join(report["checks"]["ir"]["notes"]))
-        if not average or not shapes:
+        feed = re.search(rf"{rail} at the (\d+) points of power.sources", " ".join(report["checks"]["ir"]["notes"]))
+        if not average or not feed:
             fail(f"no average drop or feed of {rail} in sign-off's IR output")
         rows.append([rail, f"{float(place.group(2)):.2f}", f"{float(place.group(1)):.2f}",
                      f"{float(average.group(1)) * 1e3:.3f}",
                      f"``{place.group(3)}`` at ({float(place.group(4)):.2f}, {float(place.group(5)):.2f})",
-                     f"{shapes.group(1)} {shapes.group(2)} pin shapes"])
+                     f"{feed.group(1)} met5 strap ends"])
     if not rows:
         fail("report.json has no IR drop per rail")
     ir_lines = table(f"Static IR drop at that power ({run})",
-                     ["Rail", "Worst (mV)", "Worst (%)", "Average (mV)", "Worst place (um)", "Fed over"], rows,
+                     ["Rail", "Worst (mV)", "Worst (%)", "Average (mV)", "Worst place (um)", "Fed at"], rows,
                      [8, 10, 10, 10, 30, 20])
     return power_lines, ir_lines
 
