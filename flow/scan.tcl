@@ -177,15 +177,50 @@ proc scan_partition {flops count band_height} {
     return $chains
 }
 
+# A register behind a clock gate, through buffers and inverters
+proc is_gated {inst} {
+    set net [pin_net $inst CLK]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {dlclkp} $master]} {
+            return 1
+        }
+        if {![regexp {__(clk)?(buf|inv)} $master]} {
+            return 0
+        }
+        set net [pin_net $cell A]
+    }
+    return 0
+}
+
 proc scan_connect_chain {chain index in_port out_port} {
     set block [ord::get_db_block]
 
-    # A chain never ends on the first stage of a synchronizer
+    # A chain never ends on the first stage of a synchronizer. Its last register drives a
+    # port and must be clocked within 0.5 ns of the other port registers, which a register
+    # behind a clock gate in the far lanes misses by the gate's delay, so the nearest
+    # register before the end that is neither goes last.
     set last [expr {[llength $chain] - 1}]
     for {set k $last} {$k > 0} {incr k -1} {
-        if {![is_sync_first_stage [lindex $chain $k]]} {
+        set inst [lindex $chain $k]
+        if {![is_sync_first_stage $inst] && ![is_gated $inst]} {
             break
         }
+    }
+    if {$k == 0} {
+        for {set k $last} {$k > 0} {incr k -1} {
+            if {![is_sync_first_stage [lindex $chain $k]]} {
+                break
+            }
+        }
+    }
+    if {$k != $last} {
+        puts "scan: chain $index ends on [[lindex $chain $k] getName], [expr {$last - $k}] places before the end of its snake"
     }
     if {$k != $last} {
         set tail [lindex $chain $k]
