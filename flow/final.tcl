@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
 source [file join [file dirname [info script]] corners.tcl]
-read_db $layout_dir/antenna.odb
+read_db $layout_dir/hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
