@@ -60,10 +60,14 @@ $(eval $(call layout_stage,eco,eco,$(call layout_db,route,routed) \
 	$(LAYOUT_DIR)/routed_fast.spef:$(LAYOUT_DIR)/spef_routed_fast.inputs,clock_ports))
 $(eval $(call layout_stage,antenna,antenna,$(call layout_db,eco,eco) \
 	$(LAYOUT_DIR)/antenna_pins.txt:$(LAYOUT_DIR)/antenna_check.inputs scripts/report_trunks.py,trunks))
-$(eval $(call layout_stage,final,final,$(call layout_db,antenna,antenna),))
+$(eval $(call layout_stage,hold,hold,$(call layout_db,antenna,antenna) \
+	$(LAYOUT_DIR)/antenna_slow.spef:$(LAYOUT_DIR)/spef_antenna_slow.inputs \
+	$(LAYOUT_DIR)/antenna_fast.spef:$(LAYOUT_DIR)/spef_antenna_fast.inputs,))
+$(eval $(call layout_stage,final,final,$(call layout_db,hold,hold),))
 
 $(LAYOUT_DIR)/eco.def: $(LAYOUT_DIR)/eco.odb ;
 $(LAYOUT_DIR)/routed.def: $(LAYOUT_DIR)/routed.odb ;
+$(LAYOUT_DIR)/antenna.def: $(LAYOUT_DIR)/antenna.odb ;
 
 # Parasitics as sign-off extracts them: OpenROAD with the kit's calibre rules for the
 # corner. laypnr's own extraction read setup 0.24 ns worse than sign-off on the layout
@@ -72,6 +76,7 @@ spef_rules_slow = max
 spef_rules_typical = nom
 spef_rules_fast = min
 spef_stage_routed = route
+spef_stage_antenna = antenna
 spef_stage_final = final
 
 # Arguments: layout (routed or final), corner
@@ -88,6 +93,7 @@ endef
 
 RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 $(foreach corner,slow fast,$(eval $(call spef_extraction,routed,$(corner))))
+$(foreach corner,slow fast,$(eval $(call spef_extraction,antenna,$(corner))))
 $(foreach corner,slow typical fast,$(eval $(call spef_extraction,final,$(corner))))
 
 # The router's antenna check passed a fault that OpenROAD's finds, so OpenROAD lists the
@@ -120,13 +126,14 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.inputs
 # Pictures of the last stage built, and of the floorplan
 PICTURE_DEF = $(lastword $(wildcard $(addprefix $(LAYOUT_DIR)/,floorplan.def placed.def cts.def routed.def final.def)))
 
-.PHONY: floorplan place cts route eco antenna final layout picture layout-reports check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts route eco antenna hold final layout picture layout-reports check-floorplan check-floorplan-bad
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/placed.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/routed.odb check-route
 eco: $(LAYOUT_DIR)/eco.odb
 antenna: $(LAYOUT_DIR)/antenna.odb
+hold: $(LAYOUT_DIR)/hold.odb
 final: $(LAYOUT_DIR)/final.odb
 layout: $(LAYOUT_DIR)/final.gds
 
