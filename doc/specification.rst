@@ -1029,7 +1029,10 @@ chains. Chains 0 to 6 hold the ``clk_core`` flops and chain 7 the ``HCLK``
 flops, so no chain crosses a clock domain and no lockup latch is needed. Clock
 gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells with ``scan_en`` on their test
 enable, and ``test_mode`` bypasses the reset synchronizer. Chains are stitched
-in the layout, and ``scan_out`` is tied low in the RTL. The first full synthesis
+in the layout, and ``scan_out`` is tied low in the RTL. A chain ends on the
+register nearest its end that is neither a synchronizer's first stage nor behind
+a clock gate, since the last register drives ``scan_out`` and a gated one in the
+far lanes is clocked too late for the port skew bound. The first full synthesis
 has 25,662 ``clk_core`` flops and 1,754 ``HCLK`` flops, so chains 0 to 6 hold
 about 3,670 flops each and chain 7 is shorter. One load of the longest chain
 takes 3,670 x 40 ns = 147 us.
@@ -1299,19 +1302,22 @@ breaks the antenna ratio of 400, and the router takes such a branch to met1 to m
 A diode beside each such input lifts the limit about sevenfold. The layout flow ends
 with a trunk mend after the last route (``flow/trunks.tcl``): each failing trunk net
 gets those diodes and is routed again first, on two router seeds, then the nets left
-together, and a try is kept only if fewer nets fail on a clean route and the insertion
+together, and a try is kept only if fewer nets fail on a clean route, the insertion
 at ss, the worst hold and the worst setup, extracted again, stay within 3, 2 and 5 ps
-of where they were. On layout 37 it left 4 of 486 nets below met4 with the insertion
-at 4.025 ns (layout 41). Mending all failing nets in rounds without that check left 3
-but moved trunk nets on the way to the latest registers and raised the insertion to
-4.109 ns (layout 40). Of the four left, one lies on the way to the latest register,
-where each passing route cost 0.03 ns, and the ECO's three do not pass alone (run
-record "Trunk mend").
+of the figures from before the mend, and no slack is negative. On layout 44 it leaves
+4 of 488 nets below met4, all four M-level nets to which the ECO gave port
+registers' delay-cell leaves: routed again together they pass, but the worst hold
+then falls by 14 ps (run record "Layouts 42 to 44"). Mending all failing nets in
+rounds without that check moved trunk nets on the way to the latest registers and
+raised the insertion by 0.08 ns (layout 40, run record "Trunk mend").
 
 Hold repair pads only the paths that miss the 0.02 ns hold margin. Padding that
 also kept slack in hand at paths that met the margin gave 6,929 hold buffers in
 sign-off run 7 (2.02% of the cell area), of which 3,355 came after global
-routing, where only 13 paths missed the margin.
+routing, where only 13 paths missed the margin. The margin holds on the router's
+own extraction, and after the last route a hold ECO stage puts a buffer before each
+data pin left under 0.01 ns at ff by sign-off's extraction, where setup keeps
+0.3 ns.
 
 A script on the final layout reads, on the same extraction as sign-off, the slew
 at every pin of both clock trees (buffer inputs and outputs, clock gate inputs
