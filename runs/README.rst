@@ -343,3 +343,34 @@ corner (hold) unless the row says otherwise.
      - DRC not run, LVS clean
      - 7.595 mm2 die, 1.470 mm2 cells
      - ``layout.csv``, ``layout_trunk_mend.rst``; 4 trunk nets below met4, insertion up to 4.025 ns; the 17 checks run pass; in the flow
+   * - layout_42
+     - 94ff691, the mended RTL of the frame end placed afresh
+     - final, own reports; ``signoff run --only`` with clocks and slack
+     - +0.117 sign-off; +0.101 own report
+     - 0
+     - +0.0057 sign-off; +0.008 own report at ff
+     - 0 router
+     - not run
+     - 7.595 mm2 die, 1.468 mm2 cells
+     - ``layout.csv``, ``layout_frame_end.rst``; clocks fail on the end of scan chain 6 (0.663 ns from the mean); insertion up to 4.213 ns, 84 tree pins over 0.40 ns, 5 of 469 trunk nets below met4
+   * - layout_43
+     - abf9034, scan chains end outside clock gates
+     - final, own reports; ``signoff run --only`` with clocks and slack
+     - +0.094 sign-off; +0.092 own report
+     - 0
+     - -0.004 sign-off and own report at ff
+     - 0 router
+     - not run
+     - 7.595 mm2 die
+     - ``layout.csv``, ``layout_frame_end.rst``; clocks pass, hold fails on two scan inputs; insertion up to 3.981 ns; a whole run of 25931c7 was stopped in its layout stage
+   * - layout_44
+     - 78afbdd, the hold ECO stage
+     - final, own reports; ``signoff run --only`` with slack
+     - +0.093 sign-off; +0.091 own report
+     - 0
+     - +0.0115 sign-off; +0.010 own report at ff
+     - 0 router
+     - not run
+     - 7.595 mm2 die, 1.469 mm2 cells
+     - ``layout.csv``, ``layout_frame_end.rst``; 8 hold buffers; insertion 1.996 to 3.991 ns, 92 tree pins over 0.40 ns, 4 of 488 trunk nets below met4; judged whole by sign-off run 12
+

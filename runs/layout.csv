@@ -37,3 +37,6 @@ layout_38,94558,"as 37 with signal nets kept to met1 to met4 in every stage, fro
 layout_39,94558,"as 37 with a diode beside each new ECO leaf and the first form of the trunk mend after the last route (experiment, not kept)",-0.010 (own report),-0.010 (own report),+0.006 (own report; +0.149 at ss),0,0,62.5,0.49,2.07 to 4.20,75,0
 layout_40,94558,"as 37 with the trunk mend after the last route (make trial-trunk-mend, commit 0330e1f; experiment, not kept)",-0.036 (own report),-0.036 (own report),-0.014 (own report; +0.081 at ss),0,0,62.5,0.47,2.07 to 4.11,68,0
 layout_41,94558,"as 37 with the timed trunk mend after the last route (make trial-trunk-mend TRUNK_MEND_ARGS=TRUNK_MEND_TIMED=2, commit ec09737)",-0.004 (own report),-0.004 (own report),+0.014 (own report; +0.126 at ss),0,0,62.5,0.47,2.06 to 4.03,57,0
+layout_42,95388,"the mended RTL of the frame end placed afresh, flow of layout 41 with the trunk mend held to the figures from before it (commit 94ff691)",+0.117 (sign-off; own report +0.101),0.00,+0.0057 (sign-off; own report +0.008 at ff),0,0,62.5,0.34,2.06 to 4.21,84,0
+layout_43,95388,"as 42 with scan chains that end on a register outside clock gates (commit abf9034)",+0.094 (sign-off; own report +0.092),0.00,-0.004 (sign-off; own report -0.004 at ff),0,0,62.5,not reported,1.99 to 3.98,92,0
+layout_44,95388,"as 43 with the hold ECO stage after the antenna stage (commit 78afbdd)",+0.093 (sign-off; own report +0.091),0.00,+0.0115 (sign-off; own report +0.010 at ff),0,0,62.5,0.37,2.00 to 3.99,92,0
