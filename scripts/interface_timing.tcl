@@ -6,8 +6,11 @@ foreach lib $::env(CORNER_LIBS) {
 }
 read_db $::env(LAYOUT_DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+
+# The port budgets take their reference register when the constraints are read, so the
+# parasitics come first
 read_spef $::env(SPEF)
+read_sdc $::env(SDC_FILE)
 
 # Port groups with their clock and budget, as constraints/func.sdc sets them
 set port_groups {
