@@ -23,9 +23,11 @@ views described below. The ports and registers are specified in the interface
 document, and what the surrounding chip must provide is in the integration
 notes.
 
-The RTL is frozen at commit ae0d486, with the outline given under Floorplan. A
+The RTL was frozen at commit ae0d486, with the outline given under Floorplan. A
 later change to the RTL needs a reason from a report, a review or a failing
-test, and names it.
+test, and names it. The one since then mends the end of a frame against the next
+frame start (commit 0569327, run record "Frame end against the next frame start"),
+and synthesis then gives 95,388 cells in the same outline.
 
 Units
 =====

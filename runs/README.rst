@@ -373,4 +373,14 @@ corner (hold) unless the row says otherwise.
      - not run
      - 7.595 mm2 die, 1.469 mm2 cells
      - ``layout.csv``, ``layout_frame_end.rst``; 8 hold buffers; insertion 1.996 to 3.991 ns, 92 tree pins over 0.40 ns, 4 of 488 trunk nets below met4; judged whole by sign-off run 12
+   * - signoff_12
+     - 2ae59b4 (layout_44: the mended RTL, chain ends outside clock gates, the hold ECO)
+     - whole ``make signoff``
+     - +0.093; +0.091 own report on the same extraction
+     - 0
+     - +0.0115; +0.010 own report at ff
+     - 0 router
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.469 mm2 cells
+     - ``signoff_12.rst``, ``signoff.csv`` (written by ``signoff run --record``); SIGNOFF PASS, own layout reports fail
 

@@ -1,5 +1,5 @@
 Layouts 42 to 44: the mended RTL, scan chain ends and the hold ECO
-=================================================================
+==================================================================
 
 The RTL mends of the frame end (run record "Frame end against the next frame start")
 add 289 flops to the solver and the normal equations, and synthesis gives 95,388
@@ -8,9 +8,9 @@ placement, the tree and the routes all moved. Each layout below was built by ``m
 layout`` in a work tree at four threads and judged by the layout reports and by
 ``signoff run --only`` on its final database.
 
-=======================  =====================  =====================  =====================
+========================  =====================  =====================  =====================
 Figure                    Layout 42 (94ff691)    Layout 43 (abf9034)    Layout 44 (78afbdd)
-=======================  =====================  =====================  =====================
+========================  =====================  =====================  =====================
 sign-off slack            pass, setup +0.117,    fail, hold -0.004 ns   pass, setup +0.093,
                           hold +0.0057 ns        (2 scan inputs)        hold +0.0115 ns
 sign-off clocks           fail, a port register  pass                   pass (not changed by
@@ -22,7 +22,7 @@ trunk nets below met4     5 of 469               4                      4 of 488
 own setup at ss           +0.101 ns              +0.092 ns              +0.091 ns
 own hold at ff            +0.008 ns              -0.004 ns              +0.010 ns
 hold buffers              0.34%                  not reported           0.37% (863)
-=======================  =====================  =====================  =====================
+========================  =====================  =====================  =====================
 
 Layout 42
 ---------
