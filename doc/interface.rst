@@ -254,13 +254,14 @@ Status timing
 -------------
 
 The core reports once a frame, at the end of the solve or where it begins to
-hold for an earlier result, or after the tail when no solve runs (see the specification, section Loads, buffer and reports). All
-registers from 0x080 up then change in the same ``HCLK`` cycle, 2 to 3 ``HCLK``
-cycles after the report, and hold until the next report. ANGLE_* and the H
-registers are the values in force at the report, which are those of the next
-frame when it started before the report. A step applied by that report shows in
-the next frame's report. The counters and SOLVER_STATUS describe the frame that has just ended, also when
-the next frame started before the report, except DROPPED_FRAMES and FRAME_COUNT,
+hold for an earlier result, or after the tail when no solve runs (see the
+specification, section Loads, buffer and reports). All registers from 0x080 up
+then change in the same ``HCLK`` cycle, 2 to 3 ``HCLK`` cycles after the report,
+and hold until the next report. ANGLE_* and the H registers are the values in
+force at the report, which are those of the next frame when it started before
+the report. A step applied by that report shows in the next frame's report. The
+counters and SOLVER_STATUS describe the frame that has just ended, also when the
+next frame started before the report, except DROPPED_FRAMES and FRAME_COUNT,
 which count since the core reset up to the report.
 
 The copies read 0 while the core is in reset, after ``HRESETn``, and after a
