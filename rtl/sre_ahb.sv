@@ -21,7 +21,7 @@ module sre_ahb (
     input  logic         clk_core,
     input  logic         rst_core_n,
     input  logic         scan_en,
-    input  logic         frame_start,
+    input  logic         frame_accept,
     input  logic         frame_dropped,
 
     // configuration
@@ -129,7 +129,7 @@ module sre_ahb (
         .core_running      (core_running),
         .clk_core          (clk_core),
         .rst_core_n        (rst_core_n),
-        .frame_start       (frame_start),
+        .frame_accept      (frame_accept),
         .cfg_calib_enable  (cfg_calib_enable),
         .cfg_focal         (cfg_focal),
         .cfg_cx            (cfg_cx),

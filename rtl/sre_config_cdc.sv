@@ -3,7 +3,8 @@
 // register that a four-phase request and acknowledge carries into clk_core. The core captures the
 // payload when it sees the request, and commits it only when the request is withdrawn while the bus
 // side stays out of reset, so a copy cut short by HRESETn is dropped. The committed set applies at the
-// next frame start, and while the core asks for a load (after its own reset) the last committed set is
+// next frame start, taken whole at the edge at which the sequencer accepts the frame and takes
+// FRAME_ROWS, and while the core asks for a load (after its own reset) the last committed set is
 // sent again as a load once the core is out of reset.
 module sre_config_cdc (
     // bus side
@@ -23,7 +24,7 @@ module sre_config_cdc (
     // core side
     input  logic         clk_core,
     input  logic         rst_core_n,
-    input  logic         frame_start,
+    input  logic         frame_accept,
     output logic         cfg_calib_enable,
     output logic [15:0]  cfg_focal,
     output logic [15:0]  cfg_cx,
@@ -501,7 +502,7 @@ module sre_config_cdc (
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             frame_seen <= 1'b0;
-        end else if (frame_start) begin
+        end else if (frame_accept) begin
             frame_seen <= 1'b1;
         end
     end
@@ -513,7 +514,7 @@ module sre_config_cdc (
         .clk     (clk_core),
         .rst_n   (rst_core_n),
         .scan_en (scan_en),
-        .enable  (frame_start || !frame_seen),
+        .enable  (frame_accept || !frame_seen),
         .d       (snapshot[TUNING_BITS-1:0]),
         .q       (tuning)
     );

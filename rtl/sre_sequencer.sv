@@ -22,6 +22,7 @@ module sre_sequencer (
     output logic [9:0]  wr_col,
     output logic [7:0]  wr_left_pixel,
     output logic [7:0]  wr_right_pixel,
+    output logic        frame_accept,
     output logic        frame_start,
     output logic [8:0]  frame_rows,
     output logic        coef_request,
@@ -116,6 +117,9 @@ module sre_sequencer (
             end
         end
     end
+
+    // FRAME_ROWS and the configuration's other settings take the committed set at the same edge
+    assign frame_accept = accept;
 
     // window writes
     always_ff @(posedge clk or negedge rst_n) begin

@@ -2,9 +2,11 @@
 // one multiplier, one divider and two converters, with a 32-word register file.
 // A load clamps the factory angles to the envelope and builds both homographies.
 // At acc_ready the damped step is solved, guarded and clamped, and the same build
-// follows. Results wait in a next-frame buffer that frame_start puts in force, one
-// result at each frame start and in order. A frame's solve and report run on the
-// settings and angles latched at its tail_done, also after the next frame start.
+// follows. A build writes a build buffer, and a job's end copies the new angles and
+// homographies into a next-frame buffer, where a newer result replaces a waiting one.
+// frame_start puts the newest finished result in force. A frame's solve and report
+// run on the settings and angles latched at its tail_done, also after the next frame
+// start.
 module sre_solver
     import sre_solver_pkg::*;
 (
@@ -71,7 +73,6 @@ module sre_solver
     logic         job_solve;
     logic         job_committed;
     logic         job_deferred;
-    logic         job_reported;
     logic         flag_pivot;
     logic         flag_step;
     logic         flag_angle;
@@ -188,8 +189,22 @@ module sre_solver
 
     // angles in force
     logic        apply;
+    logic        job_end;
+    logic        result_done;
+    logic [95:0] next_angles;
 
     assign apply = next_valid && (frame_start || !frame_seen);
+    assign result_done = job_end && job_committed;
+
+    sre_gated_register #(
+        .WIDTH (96)
+    ) u_next_angles (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (result_done),
+        .d       ({register_file[5], register_file[4], register_file[3]}),
+        .q       (next_angles)
+    );
 
     sre_gated_reset_register #(
         .WIDTH (96)
@@ -198,7 +213,7 @@ module sre_solver
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (apply),
-        .d       ({register_file[5], register_file[4], register_file[3]}),
+        .d       (next_angles),
         .q       (angles_in_force)
     );
 
@@ -428,10 +443,10 @@ module sre_solver
         endcase
     end
 
-    // next-frame buffer of both homographies
-    logic [31:0] next_entry [18];
+    // build buffer of both homographies
+    logic [31:0] build_entry [18];
 
-    for (genvar i = 0; i < 18; i++) begin : gen_next
+    for (genvar i = 0; i < 18; i++) begin : gen_build
         logic enable;
 
         assign enable = (state == EXECUTE) && store_done && (instruction.aux == 4'(i % 9)) && (camera == (i >= 9));
@@ -443,17 +458,31 @@ module sre_solver
             .scan_en (scan_en),
             .enable  (enable),
             .d       (store_result),
-            .q       (next_entry[i])
+            .q       (build_entry[i])
         );
     end
 
+    logic [287:0] build_left;
+    logic [287:0] build_right;
+
+    for (genvar i = 0; i < 9; i++) begin : gen_pack
+        assign build_left[32*i +: 32] = build_entry[i];
+        assign build_right[32*i +: 32] = build_entry[i + 9];
+    end
+
+    // next-frame buffer: the last finished result, which a newer one replaces while it waits
     logic [287:0] next_left;
     logic [287:0] next_right;
 
-    for (genvar i = 0; i < 9; i++) begin : gen_pack
-        assign next_left[32*i +: 32] = next_entry[i];
-        assign next_right[32*i +: 32] = next_entry[i + 9];
-    end
+    sre_gated_register #(
+        .WIDTH (576)
+    ) u_next (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (result_done),
+        .d       ({build_right, build_left}),
+        .q       ({next_right, next_left})
+    );
 
     sre_gated_reset_register #(
         .WIDTH (288)
@@ -478,16 +507,12 @@ module sre_solver
     );
 
     // sequencer
-    // A solve that reaches OP_COMMIT while an earlier result still waits in the buffer holds
-    // there until a frame start has applied that result, because the angle copy and the build
-    // overwrite the buffer. Its status is known by then, so it reports as the hold begins. A
-    // load that arrives during the hold wins and ends the solve uncommitted.
-    logic result_waiting;
-    logic job_end;
+    // The angle copy after OP_COMMIT and the build write the register file and the build
+    // buffer only, so a result that waits in the next-frame buffer stays whole until the
+    // job's end replaces it.
     logic reject;
 
-    assign result_waiting = (state == READ) && (instruction.op == OP_COMMIT) && next_valid;
-    assign job_end = (state == READ) && ((instruction.op == OP_END) || (result_waiting && load_pending));
+    assign job_end = (state == READ) && (instruction.op == OP_END);
     assign reject = flag_pivot || flag_nonfinite;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -500,7 +525,6 @@ module sre_solver
             issue <= 1'b0;
             job_solve <= 1'b0;
             job_committed <= 1'b0;
-            job_reported <= 1'b0;
             flag_pivot <= 1'b0;
             flag_step <= 1'b0;
             flag_angle <= 1'b0;
@@ -516,7 +540,6 @@ module sre_solver
                         camera <= 1'b0;
                         job_solve <= !start_load;
                         job_committed <= start_load;
-                        job_reported <= 1'b0;
                         flag_pivot <= 1'b0;
                         flag_step <= 1'b0;
                         flag_angle <= 1'b0;
@@ -554,15 +577,8 @@ module sre_solver
                             pc <= return_pc;
                         end
                         OP_COMMIT: begin
-                            if (!next_valid) begin
-                                job_committed <= 1'b1;
-                                pc <= pc + 8'd1;
-                            end else if (load_pending) begin
-                                state <= IDLE;
-                            end else begin
-                                state <= READ;
-                                job_reported <= 1'b1;
-                            end
+                            job_committed <= 1'b1;
+                            pc <= pc + 8'd1;
                         end
                         default: begin
                             issue <= 1'b1;
@@ -623,7 +639,7 @@ module sre_solver
                 next_is_load <= 1'b1;
             end
 
-            if (job_end && job_committed) begin
+            if (result_done) begin
                 next_valid <= 1'b1;
             end else if (apply || start_load) begin
                 next_valid <= 1'b0;
@@ -644,15 +660,11 @@ module sre_solver
 
     // end-of-frame report
     logic       solve_report;
-    logic       hold_report;
-    logic       step_accepted;
     logic       tail_report;
     logic       report;
     logic [7:0] status;
 
-    assign hold_report = result_waiting && !load_pending && !job_reported;
-    assign solve_report = (job_end && job_solve && !job_reported) || hold_report;
-    assign step_accepted = job_committed || hold_report;
+    assign solve_report = job_end && job_solve;
     assign tail_report = got_tail && got_acc && !handled && !solve_report && !low_count_report;
     assign report = solve_report || low_count_report || tail_report;
 
@@ -660,12 +672,12 @@ module sre_solver
         status = '0;
         status[7] = envelope_state;
         if (solve_report) begin
-            status[0] = step_accepted;
+            status[0] = job_committed;
             status[2] = flag_pivot;
             status[3] = flag_nonfinite;
-            status[4] = step_accepted && (job_deferred || frame_start || hold_report);
-            status[5] = step_accepted && flag_step;
-            status[6] = step_accepted && flag_angle;
+            status[4] = job_committed && (job_deferred || frame_start);
+            status[5] = job_committed && flag_step;
+            status[6] = job_committed && flag_angle;
         end else if (low_count_report) begin
             status[1] = 1'b1;
         end

@@ -83,6 +83,7 @@ module sydney_sre #(
     logic [9:0]  wr_col;
     logic [7:0]  wr_left_pixel;
     logic [7:0]  wr_right_pixel;
+    logic        frame_accept;
     logic        frame_start;
     logic [8:0]  frame_rows;
     logic        coef_request;
@@ -163,6 +164,7 @@ module sydney_sre #(
         .wr_col          (wr_col),
         .wr_left_pixel   (wr_left_pixel),
         .wr_right_pixel  (wr_right_pixel),
+        .frame_accept    (frame_accept),
         .frame_start     (frame_start),
         .frame_rows      (frame_rows),
         .coef_request    (coef_request),
@@ -367,7 +369,7 @@ module sydney_sre #(
         .irq                (irq),
         .clk_core           (clk_core),
         .rst_core_n         (rst_n),
-        .frame_start        (frame_start),
+        .frame_accept       (frame_accept),
         .frame_dropped      (frame_dropped),
         .cfg_calib_enable   (cfg_calib_enable),
         .cfg_focal          (cfg_focal),
