@@ -145,7 +145,8 @@ and faster sensors must respect two limits, which the specification derives
   tail, 5 line periods plus 15.26 us (1,587 cycles) after that line sync at 48
   lanes, drops its frame. For the solver's result to apply at the very next
   frame, the blanking needs a further 192 us, and otherwise the result applies
-  one frame later.
+  one frame later, unless a newer result is finished by then and applies in its
+  place.
 
 The block needs no line syncs during vertical blanking and ignores them. Rows
 must arrive as whole rows of 752 pixels, unless a frame sync cuts the row

@@ -253,16 +253,17 @@ envelope.
 Status timing
 -------------
 
-The core reports once a frame, at the end of the solve or where it begins to
-hold for an earlier result, or after the tail when no solve runs (see the
-specification, section Loads, buffer and reports). All registers from 0x080 up
-then change in the same ``HCLK`` cycle, 2 to 3 ``HCLK`` cycles after the report,
-and hold until the next report. ANGLE_* and the H registers are the values in
-force at the report, which are those of the next frame when it started before
-the report. A step applied by that report shows in the next frame's report. The
-counters and SOLVER_STATUS describe the frame that has just ended, also when the
-next frame started before the report, except DROPPED_FRAMES and FRAME_COUNT,
-which count since the core reset up to the report.
+The core reports once a frame, at the end of the solve, or after the tail when
+no solve runs (see the specification, section Loads, buffer and reports). All
+registers from 0x080 up then change in the same ``HCLK`` cycle, 2 to 3 ``HCLK``
+cycles after the report, and hold until the next report. ANGLE_* and the H
+registers are the values in force at the report, which are those of the next
+frame when it started before the report. A step marked APPLIED shows from the
+first report after the frame start at which it applies, and a DEFERRED step
+that is replaced before it applies never shows. The counters and SOLVER_STATUS
+describe the frame that has just ended, also when the next frame started before
+the report, except DROPPED_FRAMES and FRAME_COUNT, which count since the core
+reset up to the report.
 
 The copies read 0 while the core is in reset, after ``HRESETn``, and after a
 core reset, until the next report arrives.
@@ -301,8 +302,10 @@ resource, or states that their order is free.
        Further commits merge into the one pending commit, and a LOAD on any of
        them makes it a load.
    * - Configuration arriving while a frame runs
-     - Applied as one set at the next accepted frame start. A set committed in
-       the cycle of a frame start waits for the next one.
+     - Applied as one set, FRAME_ROWS included, at the next accepted frame
+       start. A set that the core commits in the frame's acceptance cycle or
+       later waits for the next accepted frame (specification, section Frame
+       acceptance).
    * - Configuration arriving before the first frame after a core
        reset
      - Applied one cycle after it is committed.
@@ -311,10 +314,11 @@ resource, or states that their order is free.
        at the next frame start.
    * - Load during a frame
      - The solver builds the new homographies as soon as it is idle, and they
-       apply at the next frame start. A load that arrives before the frame's
-       sums are complete makes the frame skip its solve, and its report
-       carries no APPLIED. A load that arrives during a solve builds after it,
-       and the load's homographies are the ones that apply.
+       apply at the next frame start after the build. A load that arrives
+       before the frame's sums are complete makes the frame skip its solve,
+       and its report carries no APPLIED. A load that arrives during a solve
+       builds after it and discards the solve's result if that still waits,
+       so the load's homographies are the ones that apply.
    * - Writes to different staging registers before a COMMIT
      - The order is free. Only the staged set at the commit counts.
    * - Release of ``rst_core_n`` and ``HRESETn``
@@ -322,9 +326,8 @@ resource, or states that their order is free.
        domains are out of reset.
    * - Solver result and the next frame start
      - A result finished before the frame start applies to that frame. A later
-       one waits one more frame and reports DEFERRED. Results apply in order,
-       one at each frame start, and a solve that would replace a waiting
-       result reports DEFERRED and holds until that result has applied.
+       one reports DEFERRED and applies at the following frame start, unless a
+       newer result is finished by then and applies in its place.
    * - ``isp_fsync`` during the tail of the previous frame
      - The new frame is dropped (DROPPED_FRAMES, FRAME_DROPPED) and the tail
        goes on.

@@ -145,12 +145,14 @@ gives its own frame's value.
 Frame acceptance
 ----------------
 
-A frame is accepted at its registered ``isp_fsync`` when the core is ready
-(after a core reset, the configuration has arrived and both homographies are
-built), no frame is being received, no tail is running and no burst of an
-abandoned frame is pending or running. The frame starts in the next cycle, when
-H is latched from FRAME_ROWS of the configuration in force and clamped to 16 to
-480.
+A frame is accepted in the cycle after the ``clk_core`` edge at which the port
+register samples its ``isp_fsync`` (the frame's acceptance cycle), when the core
+is ready (after a core reset, the configuration has arrived and both
+homographies are built), no frame is being received, no tail is running and no
+burst of an abandoned frame is pending or running. At the edge that ends the
+acceptance cycle, H is latched from FRAME_ROWS of the committed set and clamped
+to 16 to 480, and the rest of that set is put in force (section Configuration).
+The frame starts in the next cycle.
 
 Any other frame is dropped as a whole, including frames before the core is
 ready. It is counted in DROPPED_FRAMES, raises the
@@ -262,9 +264,9 @@ line sync. An ``isp_fsync`` before the end of the tail, 5 line periods plus
 1,587 cycles after that line sync at 48 lanes, is dropped. For the new angles to
 apply at the next frame, the blanking must also cover the solver's run of at
 most 20,000 cycles after the tail, or the frame is accepted and the new angles
-wait one more frame. At 48 lanes and the minimum line period that is
-5 x 1,800 + 1,600 + 20,000 = 30,600 cycles (294 us), and the sensor's 45
-blanking lines give 148,590 cycles.
+are deferred (section Loads, buffer and reports). At 48 lanes and the minimum
+line period that is 5 x 1,800 + 1,600 + 20,000 = 30,600 cycles (294 us), and the
+sensor's 45 blanking lines give 148,590 cycles.
 
 The end of the tail and the blanking are counted in cycles from the
 ``isp_lsync`` of row H-1, with LP the line period:
@@ -777,9 +779,8 @@ in this order, are:
    force during the frame) plus the step. Roll is clamped to +-0.0032, yaw to +-0.0064
    and pitch to the left pitch +-0.0027 (ANGLE_CLAMPED).
 7. The new angles are written and both homographies are rebuilt into the
-   next-frame buffer. If an earlier result still waits in the buffer, the solve
-   first reports, with DEFERRED, and holds until a frame start has applied that
-   result.
+   build buffer. At the end of the solve both go to the next-frame buffer
+   (section Loads, buffer and reports).
 
 A solve and its rebuild take 2,848 cycles from the end of the rows, well within
 the 20,000 that the blanking budget allows.
@@ -813,24 +814,46 @@ bound), and builds both homographies. A denormal extrinsic is kept as written.
 From the load's arrival to the core being ready after a reset takes 2,277
 cycles.
 
-Each job writes the next-frame buffer. The buffer applies at the next frame
-start, or at once if no frame has started since the core reset, which is how
-the first build makes the core ready. Results apply in order, one at each frame
-start, and a result finished before a frame start applies to that frame. A
-result that does not apply at the first frame start after its frame ended
+Each job (a load or a solve) writes its new angles into the register file and
+builds both homographies into a build buffer. At the end of the job, after the
+build, the new angles and both homographies are copied together into the
+next-frame buffer, where they replace any result that still waits. A waiting
+result applies at the next frame start, or at once if no frame has started
+since the core reset, which is how the first build makes the core ready. Since
+the buffer holds only the newest finished result, a result finished before a
+frame start applies to that frame.
+
+A result that does not apply at the first frame start after its frame ended
 reports DEFERRED. That is the case when a frame start comes between the end of
 the tail and the end of the solve, the cycle in which the solve starts
-included, and when the solve holds for an earlier result. A load always wins
-over a solve, because a frame's residuals were measured with the old
-homographies. The solve of a frame in which a load arrives is skipped, and a
-load that arrives while a solve holds ends that solve without a result.
+included. Such a result applies at the next frame start, unless a newer result
+has been finished by then. The newer result then applies in its place, and the
+deferred one never applies. A newer solve result comes from a later frame,
+measured with the same angles in force as the deferred one or with newer ones,
+and it therefore supersedes the deferred one.
 
-The solver reports once a frame: at the end of a solve or where it begins to
-hold, at once for LOW_COUNT,
-or after the end of the tail when no solve runs (CALIB_ENABLE at 0, or the
-solve skipped). A frame abandoned before its end gives no report. The reported
-angles are the right angles in force at the report. The interface document
-lists the status bits of a report.
+For example, at the minimum blanking the solve of frame 1 ends after frame 2
+has started, and its result is DEFERRED. With ample blanking after frame 2,
+frame 2's result is finished before frame 3 starts and applies there without
+DEFERRED, and frame 1's result never applies. If frame 3 instead starts during
+frame 2's solve or build, frame 3 runs on frame 1's result, and frame 2's
+result (DEFERRED) applies at the start of frame 4 unless frame 3's result is
+finished by then.
+
+A load always wins over a solve, because a frame's residuals were measured with
+the old homographies. The solve of a frame in which a load arrives before the
+frame's sums are complete is skipped. A load that arrives during a solve starts
+after it. The load's start discards a solve result that still waits, and the
+load's own result applies at the next frame start after its build. The solve
+has reported by then, so its report can carry APPLIED for homographies that
+never apply.
+
+The solver reports once a frame: at the end of a solve (after the build when the
+step is accepted), at once for LOW_COUNT, or after the end of the tail when no
+solve runs (CALIB_ENABLE at 0, or the solve skipped). APPLIED therefore always
+means that both homographies were built. A frame abandoned before its end gives
+no report. The reported angles are the right angles in force at the report. The
+interface document lists the status bits of a report.
 
 Envelope of rectifying rotations
 ================================
@@ -935,12 +958,15 @@ snapshot is taken when it is sent, and staging writes up to that cycle are part
 of it. Software that needs an exact set waits for COPY_BUSY to fall before it
 stages the next one.
 
-The committed set applies as one set at the next accepted frame start. Until the
+The committed set applies as one whole set at the next accepted frame start. It
+is put in force at the edge that ends the frame's acceptance cycle, the edge at
+which H is latched from its FRAME_ROWS (section Frame acceptance). A set
+committed before the acceptance cycle applies to that frame, and one committed
+in the acceptance cycle or later waits for the next accepted frame. Until the
 first frame start after a core reset it applies one cycle after its commit. A
-set committed in the same cycle as a frame start waits for the next one. A load
-also hands the factory extrinsics and the intrinsics to the solver at once,
-which sets the angles and builds both homographies (see the section Loads, buffer
-and reports). A commit without LOAD leaves the angles alone.
+load also hands the factory extrinsics and the intrinsics to the solver at once,
+which sets the angles and builds both homographies (see the section Loads,
+buffer and reports). A commit without LOAD leaves the angles alone.
 
 From its reset until a load has been committed, the core asks for a load through
 a synchronized level. While it asks and the bus side is idle with no commit
