@@ -2612,12 +2612,12 @@ module sydney_sre_tb;
     endfunction
 
     // Random luma in both cameras, the same under every simulator and seed
-    function automatic frame_record random_frame(int number, int seed, int line_period);
+    function automatic frame_record random_frame(int number, int seed, int line_period, int rows = ROWS);
         frame_record f;
 
-        f = new(number, ROWS, ROWS);
+        f = new(number, rows, rows);
         f.line_period = line_period;
-        for (int y = 0; y < ROWS; y++) begin
+        for (int y = 0; y < rows; y++) begin
             for (int x = 0; x < WIDTH; x++) begin
                 f.source_left.set(x, y, 8'(scene_painter::lattice(x, y, seed)));
                 f.source_right.set(x, y, 8'(scene_painter::lattice(x, y, seed + 5000)));
@@ -2635,8 +2635,8 @@ module sydney_sre_tb;
         end
     endfunction
 
-    // Residuals of a frame that ran on zero angles, which the loads of these cases give
-    function automatic void zero_angle_residuals(frame_record f, settings_t s, int first_row, int last_row, inout strip_result_t residuals[$]);
+    // Residuals of a frame that ran on the given homographies
+    function automatic void frame_residuals(frame_record f, settings_t s, homography_t h_left, homography_t h_right, int first_row, int last_row, inout strip_result_t residuals[$]);
         sre_image left;
         sre_image right;
         int reach_clamps;
@@ -2649,27 +2649,30 @@ module sydney_sre_tb;
         edge_clamps = 0;
         partial = 0;
         for (int y = 0; y < f.rows; y++) begin
-            sre_model::remap_row(f.source_left, IDENTITY, y, f.rows, left, reach_clamps, edge_clamps);
-            sre_model::remap_row(f.source_right, IDENTITY, y, f.rows, right, reach_clamps, edge_clamps);
+            sre_model::remap_row(f.source_left, h_left, y, f.rows, left, reach_clamps, edge_clamps);
+            sre_model::remap_row(f.source_right, h_right, y, f.rows, right, reach_clamps, edge_clamps);
         end
         for (int row = first_row; row <= last_row; row++) begin
             sre_model::row_residuals(left, right, row, s.texture_gate, SEARCH_RANGE - LANES, residuals, partial);
         end
     endfunction
 
-    // The frame's solve, bit for bit, with the settings of its own start and zero angles in force
-    function automatic outcome_t zero_angle_outcome(frame_record f, settings_t s);
+    // The frame's solve, bit for bit, with the settings of its own start and the right angles and
+    // homographies in force during the frame. The loads of these cases leave the left angles at zero.
+    function automatic outcome_t measured_outcome(frame_record f, settings_t s, homography_t h_left, homography_t h_right, logic [95:0] in_force);
         outcome_t outcome;
         strip_result_t residuals[$];
         solve_result_t model;
+        angles_t right;
 
-        zero_angle_residuals(f, s, 2, f.rows - 3, residuals);
-        model = sre_solver_model::solve_step(residuals, make_angles(0.0, 0.0, 0.0), make_angles(0.0, 0.0, 0.0), solver_settings(s));
+        frame_residuals(f, s, h_left, h_right, 2, f.rows - 3, residuals);
+        right = make_angles(fp32_to_real(in_force[31:0]), fp32_to_real(in_force[63:32]), fp32_to_real(in_force[95:64]));
+        model = sre_solver_model::solve_step(residuals, make_angles(0.0, 0.0, 0.0), right, solver_settings(s));
         outcome.count = model.count;
-        outcome.angles = '0;
+        outcome.angles = in_force;
         outcome.status = 8'h02;
         if (model.count >= s.min_residuals) begin
-            outcome.status = sre_fp32_model::damped_step(model.jtj, model.jte, s.damping, s.epsilon, s.pivot_min, s.max_step, 96'h0, 32'h0, outcome.angles);
+            outcome.status = sre_fp32_model::damped_step(model.jtj, model.jte, s.damping, s.epsilon, s.pivot_min, s.max_step, in_force, 32'h0, outcome.angles);
         end
         if (!outcome.status[STATUS_APPLIED]) begin
             fail($sformatf("frame %0d: the model rejects its solve (status %h), so the case checks no angles", f.number, outcome.status));
@@ -2677,10 +2680,14 @@ module sydney_sre_tb;
         return outcome;
     endfunction
 
+    function automatic outcome_t zero_angle_outcome(frame_record f, settings_t s);
+        return measured_outcome(f, s, IDENTITY, IDENTITY, 96'h0);
+    endfunction
+
     function automatic bit last_strip_measured(frame_record f, settings_t s);
         strip_result_t residuals[$];
 
-        zero_angle_residuals(f, s, f.rows - 3, f.rows - 3, residuals);
+        frame_residuals(f, s, IDENTITY, IDENTITY, f.rows - 3, f.rows - 3, residuals);
         return residuals[STRIPS - 1].accepted;
     endfunction
 
@@ -2801,10 +2808,9 @@ module sydney_sre_tb;
     endtask
 
     // Case 3: frame 1's result waits in the buffer through frame 2, and frame 3 starts about
-    // 1,500 cycles into frame 2's solve, past its commit point. Frame 2's solve finds frame 1's
-    // result waiting, so it reports DEFERRED and holds until frame 3's start has applied that
-    // result. Frame 3's own solve then finds frame 2's result waiting in turn, so its report shows
-    // the angles in force during frame 3.
+    // 1,500 cycles into frame 2's solve, before that result is finished. Frame 3 therefore starts on
+    // frame 1's result, the newest finished one, and frame 2's result misses the start and reports
+    // DEFERRED. Frame 3's report shows the angles in force during frame 3.
     task automatic frame_end_waiting_result(settings_t s);
         frame_record f[3];
         outcome_t expected;
@@ -2923,7 +2929,212 @@ module sydney_sre_tb;
         end
     endtask
 
-    // Six faults at the end of a frame; +frame_end_case=N runs case N alone
+    // Case 7: frame 2 starts at the minimum blanking, so frame 1's result misses that start and
+    // reports DEFERRED. The later frames leave the solver its 20,000 cycles, so from frame 2 on each
+    // result applies at the next start. Frame 2 was measured with zero angles like frame 1, so its
+    // result replaces frame 1's, which never applies. Frame 2's seed is chosen so that the two
+    // results differ.
+    task automatic frame_end_superseded_result(settings_t s);
+        frame_record f[5];
+        outcome_t expected[5];
+        logic [95:0] in_force;
+        homography_t built_left;
+        homography_t built_right;
+        real distance;
+        int seed;
+
+        start_block(s, 1'b0);
+        f[0] = random_frame(1, 1700, END_LINE);
+        end_rows_early(f[0]);
+        expected[0] = zero_angle_outcome(f[0], s);
+        seed = 1701;
+        do begin
+            f[1] = random_frame(2, seed, END_LINE);
+            end_rows_early(f[1]);
+            expected[1] = zero_angle_outcome(f[1], s);
+            seed++;
+        end while (expected[1].angles == expected[0].angles && seed < 1720);
+        if (expected[1].angles == expected[0].angles) begin
+            fail("no seed gives frame 2 a result apart from frame 1's");
+        end
+        for (int n = 2; n < 5; n++) begin
+            f[n] = random_frame(n + 1, 1720 + n, END_LINE);
+            end_rows_early(f[n]);
+        end
+
+        send_frame(f[0]);
+        send_after(f[0], f[1], first_start(END_LINE) + 13);
+        for (int n = 2; n < 5; n++) begin
+            send_after(f[n - 1], f[n], first_start(END_LINE) + 13 + SOLVER_CYCLES + 1000 * (n - 2));
+        end
+        wait_report(5, 40000, "case 7: frame 5");
+        if (reports.size() != 5) begin
+            fail($sformatf("%0d reports for five frames", reports.size()));
+            return;
+        end
+
+        // frames 1 and 2 run on zero angles
+        if (reports[0].cycle < f[1].fsync_cycle) begin
+            fail("frame 1 reported before frame 2 started, so the case missed its timing");
+        end
+        check_report(reports[0], f[0], expected[0], expected[0].status | DEFERRED, 2);
+        check_angles(reports[0], 96'h0, "frame 2 runs on zero angles");
+        check_report(reports[1], f[1], expected[1], expected[1].status, 2);
+        check_angles(reports[1], 96'h0, "frame 2 runs on zero angles at its report");
+
+        // From frame 3 on, each frame runs on the result of the one before. The report of a frame
+        // comes before the next start, so its angles and H registers are those of the frame itself.
+        in_force = expected[1].angles;
+        for (int n = 2; n < 5; n++) begin
+            if (reports[n - 1].cycle > f[n].fsync_cycle) begin
+                fail($sformatf("frame %0d reported after frame %0d started", n, n + 1));
+            end
+            if (n == 2 && reports[n].angles === expected[0].angles) begin
+                fail("frame 3 runs on frame 1's result, which frame 2's should have replaced");
+            end
+            check_angles(reports[n], in_force, $sformatf("frame %0d runs on frame %0d's result", n + 1, n));
+            sre_model::build_homographies(make_angles(0.0, 0.0, 0.0), make_angles(fp32_to_real(in_force[31:0]), fp32_to_real(in_force[63:32]), fp32_to_real(in_force[95:64])),
+                                          q12_4_to_real(s.focal), q12_4_to_real(s.cx), q12_4_to_real(s.cy), built_left, built_right);
+            distance = sre_model::homography_distance(built_left, reports[n].h_left, f[n].rows);
+            if (sre_model::homography_distance(built_right, reports[n].h_right, f[n].rows) > distance) begin
+                distance = sre_model::homography_distance(built_right, reports[n].h_right, f[n].rows);
+            end
+            if (distance > HOMOGRAPHY_TOLERANCE) begin
+                fail($sformatf("frame %0d report: H registers %g pixel from a build of the expected angles", n + 1, distance));
+            end
+            expected[n] = measured_outcome(f[n], s, reports[n].h_left, reports[n].h_right, in_force);
+            check_report(reports[n], f[n], expected[n], expected[n].status, n + 1);
+            in_force = expected[n].angles;
+        end
+    endtask
+
+    // Case 8 writes COMMIT from an HCLK edge 3.4 to 3.65 ns after a clk_core edge in every trial.
+    // The handshake then takes the same number of core cycles each time, so only the frame start
+    // moves. Over the 45 HCLK edges that follow, no edge comes within 0.13 ns of a clk_core edge.
+    localparam real COMMIT_PHASE = 3.4;
+    localparam real COMMIT_PHASE_WIDTH = 0.25;
+
+    // The port register samples isp_fsync 11 to 21 core cycles after the COMMIT write, about 100 to
+    // 196 ns. The set is committed 112 to 202 ns after the write, so the frame start sampled a cycle
+    // before that edge always falls inside the sweep, with a trial on either side of it.
+    localparam int SWEEP_FIRST = 9;
+    localparam int SWEEP_LAST = 19;
+
+    realtime core_edge_time;
+    longint set_commit_cycle;
+
+    always @(posedge clk_core) begin
+        core_edge_time = $realtime;
+    end
+
+    // used only to report which trial committed the set in the frame's acceptance cycle
+    always @(posedge clk_core) begin
+        if (dut.u_ahb.u_config.commit_copy === 1'b1) begin
+            set_commit_cycle = core_cycle;
+        end
+    end
+
+    task automatic align_commit_phase();
+        real phase;
+        int edges;
+
+        edges = 0;
+        do begin
+            @(posedge HCLK);
+            phase = $realtime - core_edge_time;
+            edges++;
+        end while ((phase < COMMIT_PHASE || phase >= COMMIT_PHASE + COMMIT_PHASE_WIDTH) && edges < 2000);
+        if (phase < COMMIT_PHASE || phase >= COMMIT_PHASE + COMMIT_PHASE_WIDTH) begin
+            fail($sformatf("no HCLK edge %.2f to %.2f ns after a clk_core edge in %0d cycles", COMMIT_PHASE, COMMIT_PHASE + COMMIT_PHASE_WIDTH, edges));
+        end
+    endtask
+
+    // Case 8: FRAME_ROWS 16 and a TEXTURE_GATE above any strip's texture are committed just before
+    // a frame of 17 rows, with FRAME_ROWS 17 and TEXTURE_GATE 0 in force. Each trial resets the
+    // block and moves the frame start one cycle further from the COMMIT write. Every frame must take
+    // one whole set, 16 rows and no residuals or 17 rows and the full count.
+    task automatic frame_end_whole_set(settings_t s);
+        settings_t later;
+        frame_record f;
+        strip_result_t residuals[$];
+        realtime written;
+        real sampled;
+        int full_count;
+        int rows;
+        int count;
+        int hits;
+        bit split;
+        string taken;
+
+        s.calib_enable = 1'b0;
+        s.frame_rows = 9'd17;
+        s.texture_gate = 16'h0000;
+        later = s;
+        later.frame_rows = 9'(ROWS);
+        later.texture_gate = 16'hffff;
+        f = random_frame(1, 1800, END_LINE, 17);
+        frame_residuals(f, s, IDENTITY, IDENTITY, 2, f.rows - 3, residuals);
+        full_count = 0;
+        foreach (residuals[i]) begin
+            if (residuals[i].accepted) begin
+                full_count++;
+            end
+        end
+        if (full_count == 0) begin
+            fail("the model finds no residual in the frame, so the two sets look alike");
+        end
+
+        hits = 0;
+        for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+            f = random_frame(offset, 1800, END_LINE, 17);
+            start_block(s, 1'b0);
+            ahb_write(ADDR_FRAME_ROWS, 32'(later.frame_rows));
+            ahb_write(ADDR_TEXTURE_GATE, 32'(later.texture_gate));
+            staged = later;
+            align_commit_phase();
+            commit(1'b0, 1'b0);
+            written = $realtime;
+            repeat (offset) @(posedge clk_core);
+
+            // the source drives isp_fsync after the next edge, and the port register samples it at
+            // the edge after that
+            sampled = $realtime + 2.0 * core_period - written;
+            send_frame(f);
+            wait_report(1, 40000, $sformatf("case 8: offset %0d", offset));
+            rows = f.rows_seen;
+            count = (reports.size() > 0) ? reports[0].residual_count : -1;
+            split = set_commit_cycle == f.fsync_cycle + 1;
+            if (split) begin
+                hits++;
+            end
+
+            if (rows == ROWS && count == 0) begin
+                taken = "new set";
+            end else if (rows == 17 && count == full_count) begin
+                taken = "old set";
+            end else begin
+                taken = "split set";
+                fail($sformatf("isp_fsync sampled %.0f ns after the COMMIT write: %0d rows and RESIDUAL_COUNT %0d, expected %0d and 0 or 17 and %0d", sampled, rows, count, ROWS, full_count));
+            end
+            if (split) begin
+                taken = {taken, ", set committed in the acceptance cycle"};
+            end
+            $display("case 8: isp_fsync sampled %.0f ns after the COMMIT write, %0d rows, RESIDUAL_COUNT %0d, %s", sampled, rows, count, taken);
+            if (offset == SWEEP_FIRST && rows != 17) begin
+                fail("the first frame start of the sweep already meets the new set, so the sweep starts too late");
+            end
+            if (offset == SWEEP_LAST && rows != ROWS) begin
+                fail("the last frame start of the sweep still misses the new set, so the sweep ends too early");
+            end
+            reader_enabled = 1'b0;
+            repeat (400) @(posedge clk_core);
+        end
+        if (hits != 1) begin
+            fail($sformatf("%0d frame starts met the commit in their acceptance cycle, expected exactly one", hits));
+        end
+    endtask
+
+    // Faults where a frame ends and the next starts; +frame_end_case=N runs case N alone
     task automatic test_frame_end();
         settings_t s;
         int only;
@@ -2934,7 +3145,7 @@ module sydney_sre_tb;
         void'($value$plusargs("frame_end_case=%d", only));
         s = default_settings();
         s.calib_enable = 1'b1;
-        for (int number = 1; number <= 6; number++) begin
+        for (int number = 1; number <= 8; number++) begin
             if (only != 0 && number != only) begin
                 continue;
             end
@@ -2946,7 +3157,9 @@ module sydney_sre_tb;
                 3: frame_end_waiting_result(s);
                 4: frame_end_own_settings(s);
                 5: frame_end_solve_start(s);
-                default: frame_end_line_period(s);
+                6: frame_end_line_period(s);
+                7: frame_end_superseded_result(s);
+                default: frame_end_whole_set(s);
             endcase
             fail_context = "";
             if (errors == errors_before) begin
