@@ -2930,10 +2930,10 @@ module sydney_sre_tb;
     endtask
 
     // Case 7: frame 2 starts at the minimum blanking, so frame 1's result misses that start and
-    // reports DEFERRED. The later frames leave the solver its 20,000 cycles, so from frame 2 on each
-    // result applies at the next start. Frame 2 was measured with zero angles like frame 1, so its
-    // result replaces frame 1's, which never applies. Frame 2's seed is chosen so that the two
-    // results differ.
+    // reports DEFERRED. Frames 3, 4 and 5 start as soon as the solver has had its 20,000 cycles
+    // (T + 30,600 at 48 lanes), so from frame 2 on each result applies at the next start. Frame 2
+    // was measured with zero angles like frame 1, so its result replaces frame 1's, which never
+    // applies. Frame 2's seed is chosen so that the two results differ.
     task automatic frame_end_superseded_result(settings_t s);
         frame_record f[5];
         outcome_t expected[5];
@@ -2965,7 +2965,7 @@ module sydney_sre_tb;
         send_frame(f[0]);
         send_after(f[0], f[1], first_start(END_LINE) + 13);
         for (int n = 2; n < 5; n++) begin
-            send_after(f[n - 1], f[n], first_start(END_LINE) + 13 + SOLVER_CYCLES + 1000 * (n - 2));
+            send_after(f[n - 1], f[n], first_start(END_LINE) + 13 + SOLVER_CYCLES);
         end
         wait_report(5, 40000, "case 7: frame 5");
         if (reports.size() != 5) begin
@@ -3014,24 +3014,17 @@ module sydney_sre_tb;
     localparam real COMMIT_PHASE = 3.4;
     localparam real COMMIT_PHASE_WIDTH = 0.25;
 
-    // The port register samples isp_fsync 11 to 21 core cycles after the COMMIT write, about 100 to
-    // 196 ns. The set is committed 112 to 202 ns after the write, so the frame start sampled a cycle
-    // before that edge always falls inside the sweep, with a trial on either side of it.
-    localparam int SWEEP_FIRST = 9;
-    localparam int SWEEP_LAST = 19;
+    // At this phase the frame start at offset 10, sampled about 110 ns after the COMMIT write, is
+    // accepted in the cycle in which the set is committed. The sweep takes two offsets either side of
+    // it. Its first frame must take the old set and its last the new one, so that a shift of the
+    // handshake fails the case instead of moving the race out of the sweep.
+    localparam int SWEEP_FIRST = 8;
+    localparam int SWEEP_LAST = 12;
 
     realtime core_edge_time;
-    longint set_commit_cycle;
 
     always @(posedge clk_core) begin
         core_edge_time = $realtime;
-    end
-
-    // used only to report which trial committed the set in the frame's acceptance cycle
-    always @(posedge clk_core) begin
-        if (dut.u_ahb.u_config.commit_copy === 1'b1) begin
-            set_commit_cycle = core_cycle;
-        end
     end
 
     task automatic align_commit_phase();
@@ -3050,20 +3043,24 @@ module sydney_sre_tb;
     endtask
 
     // Case 8: FRAME_ROWS 16 and a TEXTURE_GATE above any strip's texture are committed just before
-    // a frame of 17 rows, with FRAME_ROWS 17 and TEXTURE_GATE 0 in force. Each trial resets the
-    // block and moves the frame start one cycle further from the COMMIT write. Every frame must take
-    // one whole set, 16 rows and no residuals or 17 rows and the full count.
+    // a frame of 17 rows, with FRAME_ROWS 17 and TEXTURE_GATE 0 in force. Each trial commits the old
+    // set again and moves the frame start one cycle further from the COMMIT write. Every frame must
+    // take one whole set, 16 rows and no residuals or 17 rows and the full count. The sets taken
+    // change once, from old to new, and since the frame start moves one cycle a trial, one of the
+    // trials is accepted in the cycle in which the new set is committed.
     task automatic frame_end_whole_set(settings_t s);
         settings_t later;
         frame_record f;
         strip_result_t residuals[$];
         realtime written;
         real sampled;
+        real last_old;
+        real first_new;
         int full_count;
         int rows;
         int count;
-        int hits;
-        bit split;
+        int seen;
+        bit new_taken;
         string taken;
 
         s.calib_enable = 1'b0;
@@ -3084,10 +3081,21 @@ module sydney_sre_tb;
             fail("the model finds no residual in the frame, so the two sets look alike");
         end
 
-        hits = 0;
+        // The report of each frame comes as the core goes idle, so the next trial needs no reset.
+        start_block(s, 1'b0);
+        new_taken = 1'b0;
+        last_old = 0.0;
+        first_new = 0.0;
         for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
             f = random_frame(offset, 1800, END_LINE, 17);
-            start_block(s, 1'b0);
+            if (offset != SWEEP_FIRST) begin
+                ahb_write(ADDR_FRAME_ROWS, 32'(s.frame_rows));
+                ahb_write(ADDR_TEXTURE_GATE, 32'(s.texture_gate));
+                staged = s;
+                commit(1'b0, 1'b1);
+            end
+
+            // new set
             ahb_write(ADDR_FRAME_ROWS, 32'(later.frame_rows));
             ahb_write(ADDR_TEXTURE_GATE, 32'(later.texture_gate));
             staged = later;
@@ -3099,38 +3107,38 @@ module sydney_sre_tb;
             // the source drives isp_fsync after the next edge, and the port register samples it at
             // the edge after that
             sampled = $realtime + 2.0 * core_period - written;
+            seen = reports.size();
             send_frame(f);
-            wait_report(1, 40000, $sformatf("case 8: offset %0d", offset));
+            wait_report(seen + 1, 40000, $sformatf("case 8: offset %0d", offset));
             rows = f.rows_seen;
-            count = (reports.size() > 0) ? reports[0].residual_count : -1;
-            split = set_commit_cycle == f.fsync_cycle + 1;
-            if (split) begin
-                hits++;
-            end
+            count = (reports.size() > seen) ? reports[seen].residual_count : -1;
 
             if (rows == ROWS && count == 0) begin
                 taken = "new set";
+                if (!new_taken) begin
+                    first_new = sampled;
+                end
+                new_taken = 1'b1;
             end else if (rows == 17 && count == full_count) begin
                 taken = "old set";
+                last_old = sampled;
+                if (new_taken) begin
+                    fail($sformatf("isp_fsync sampled %.0f ns after the COMMIT write takes the old set after an earlier frame start took the new one", sampled));
+                end
             end else begin
                 taken = "split set";
                 fail($sformatf("isp_fsync sampled %.0f ns after the COMMIT write: %0d rows and RESIDUAL_COUNT %0d, expected %0d and 0 or 17 and %0d", sampled, rows, count, ROWS, full_count));
             end
-            if (split) begin
-                taken = {taken, ", set committed in the acceptance cycle"};
-            end
             $display("case 8: isp_fsync sampled %.0f ns after the COMMIT write, %0d rows, RESIDUAL_COUNT %0d, %s", sampled, rows, count, taken);
-            if (offset == SWEEP_FIRST && rows != 17) begin
-                fail("the first frame start of the sweep already meets the new set, so the sweep starts too late");
+            if (offset == SWEEP_FIRST && taken != "old set") begin
+                fail("the first frame start of the sweep does not take the old set, so the sweep no longer spans the change of set and may miss the acceptance cycle");
             end
-            if (offset == SWEEP_LAST && rows != ROWS) begin
-                fail("the last frame start of the sweep still misses the new set, so the sweep ends too early");
+            if (offset == SWEEP_LAST && taken != "new set") begin
+                fail("the last frame start of the sweep does not take the new set, so the sweep no longer spans the change of set and may miss the acceptance cycle");
             end
-            reader_enabled = 1'b0;
-            repeat (400) @(posedge clk_core);
         end
-        if (hits != 1) begin
-            fail($sformatf("%0d frame starts met the commit in their acceptance cycle, expected exactly one", hits));
+        if (last_old > 0.0 && first_new > 0.0) begin
+            $display("case 8: the set changes between isp_fsync sampled %.0f and %.0f ns after the COMMIT write", last_old, first_new);
         end
     endtask
 
