@@ -25,9 +25,13 @@ notes.
 
 The RTL was frozen at commit ae0d486, with the outline given under Floorplan. A
 later change to the RTL needs a reason from a report, a review or a failing
-test, and names it. The one since then mends the end of a frame against the next
-frame start (commit 0569327, run record "Frame end against the next frame start"),
-and synthesis then gives 95,388 cells in the same outline.
+test, and names it. The changes since then drop a frame start while an abandoned
+frame's last burst is pending (commit e25c2bc), mend the end of a frame against
+the next frame start (commits 6dcfb76 and c63b192, run record "Frame end against
+the next frame start"), and give the solver a build buffer ahead of the
+next-frame buffer and take a committed set whole at a frame's acceptance (commit
+4773b7f, run record "Deferred results and the acceptance cycle"). Synthesis then
+gives 96,131 cells in the same outline.
 
 Units
 =====
@@ -1060,10 +1064,10 @@ enable, and ``test_mode`` bypasses the reset synchronizer. Chains are stitched
 in the layout, and ``scan_out`` is tied low in the RTL. A chain ends on the
 register nearest its end that is neither a synchronizer's first stage nor behind
 a clock gate, since the last register drives ``scan_out`` and a gated one in the
-far lanes is clocked too late for the port skew bound. The first full synthesis
-has 25,662 ``clk_core`` flops and 1,754 ``HCLK`` flops, so chains 0 to 6 hold
-about 3,670 flops each and chain 7 is shorter. One load of the longest chain
-takes 3,670 x 40 ns = 147 us.
+far lanes is clocked too late for the port skew bound. Synthesis of commit
+4773b7f has 26,640 ``clk_core`` flops and 1,754 ``HCLK`` flops, so chains 0 to 6
+hold about 3,806 flops each and chain 7 is shorter. One load of the longest chain
+takes 3,806 x 40 ns = 152 us.
 
 Clock gates sit on register groups that are idle most of the time: the delay
 lines and lanes outside the passes, the best-candidate ring, the row-coefficient

@@ -1,0 +1,107 @@
+Deferred results and the acceptance cycle
+=========================================
+
+Two faults remained after the frame-end mends (run record "Frame end against the
+next frame start"), and the layout placed for those mends missed the clock-path
+slew by more than the figure listed for it. The RTL of commit 4773b7f mends both
+faults, the testbench run ``frame_end`` has a case for each (cases 7 and 8,
+written from the specification and the fault reports, not from the RTL), and
+layout 45 places the new netlist.
+
+Faults
+------
+
+In the old solver one next-frame buffer held both the waiting result and the
+build. A solve that reached its commit point while an earlier result still
+waited therefore reported DEFERRED at once and held until a frame start had
+applied that result, so results applied in order, one at each frame start. After
+one deferred result, every later result found its predecessor still waiting and
+applied two frame starts after its frame, also at a blanking that leaves the
+solver 20,000 cycles and more.
+
+The sequencer latched FRAME_ROWS from the committed set at the edge that ends a
+frame's acceptance cycle, and the other settings were put in force at
+``frame_start``, one edge later. A set that the core committed in the acceptance
+cycle gave that frame the old FRAME_ROWS and the new TEXTURE_GATE.
+
+=====  ==================================================  ===========================================
+Case   Input (48 lanes, line period 1,800, T the line      Fault before the mend
+       sync of the frame's last row)
+=====  ==================================================  ===========================================
+7      FRAME_ROWS 16, CALIB_ENABLE 1; frame 2 at           every report from frame 2 on said DEFERRED,
+       T1 + 10,600, frames 3, 4 and 5 at T + 30,600        and frame N + 2 ran on frame N's result
+8      FRAME_ROWS 17 and TEXTURE_GATE 0 in force, 16 and   at one offset the frame gave 17 rows with
+       0xFFFF committed; a frame of 17 rows whose          RESIDUAL_COUNT 0 (old FRAME_ROWS, new
+       ``isp_fsync`` moves one cycle a trial over five     TEXTURE_GATE)
+       offsets around the commit
+=====  ==================================================  ===========================================
+
+Case 7 checks every report's status, count, line period and frame count, and the
+angles in force during frames 3, 4 and 5 bit for bit against the FP32 model, each
+frame's step from its own residuals and the angles it was measured with. Case 8
+writes COMMIT at a fixed phase of ``HCLK`` against ``clk_core``, so that the
+handshake takes the same number of core cycles in every trial, and moves only the
+frame start. Every trial must take one whole set, the first the old one and the
+last the new one. Since the frame start moves one cycle a trial, one trial is
+accepted in the cycle in which the set is committed, and a shift of the handshake
+fails the case rather than moving the race out of the sweep (seen once on a sweep
+started too late). The testbench reads only ports.
+
+The testbench of commit 13d0e56 on the RTL before the mend (commit 7cee433's)
+fails both cases at both lane counts, and cases 1 to 6 pass::
+
+    48 lanes
+    ERROR [1] at cycle 861493: case 7: frame 2 report: SOLVER_STATUS 11, expected 01
+    ERROR [2] at cycle 861493: case 7: frame 3 runs on frame 1's result, which frame 2's should have replaced
+    ERROR [5] at cycle 861493: case 7: frame 3 report: SOLVER_STATUS 31, expected 21
+    ERROR [6] at cycle 861493: case 7: frame 4 runs on frame 3's result: angles b804926b 3836cf75 395417bf (roll, pitch, yaw), expected 37caade2 b7e7fffe 3a38185f
+    frame_end case 7: FAIL, 11 checks
+    ERROR [12] at cycle 986127: case 8: isp_fsync sampled 110 ns after the COMMIT write: 17 rows and RESIDUAL_COUNT 0, expected 16 and 0 or 17 and 345
+    frame_end case 8: FAIL, 1 checks
+    16 lanes
+    ERROR [1] at cycle 1492501: case 7: frame 2 report: SOLVER_STATUS 31, expected 21
+    ERROR [2] at cycle 1492501: case 7: frame 3 runs on frame 1's result, which frame 2's should have replaced
+    frame_end case 7: FAIL, 11 checks
+    ERROR [12] at cycle 1716582: case 8: isp_fsync sampled 110 ns after the COMMIT write: 17 rows and RESIDUAL_COUNT 0, expected 16 and 0 or 17 and 361
+    frame_end case 8: FAIL, 1 checks
+
+On the mended RTL all eight cases pass at 48 lanes (``make bench``, with the eleven
+other runs) and at 16 lanes (``make bench-16``). Case 8 then reads::
+
+    case 8: the set changes between isp_fsync sampled 110 and 119 ns after the COMMIT write
+
+The mends
+---------
+
+A job now builds its homographies into a build buffer, and its end copies the new
+angles and both homographies into the next-frame buffer, where a newer result
+replaces one that still waits (672 flops more: 576 for the homographies and 96 for
+the angles). A frame start applies the newest finished result. A frame start that
+comes during a newer solve or its build still finds the waiting result whole, so
+case 3 keeps its outcome (frame 3 runs on frame 1's result). The hold, its early
+report and a load's end of a held solve are gone, and a solve reports only after
+its build. The sequencer exports its accept, and the configuration's set in force
+is taken at that edge, the same one at which FRAME_ROWS is latched.
+
+Synthesis gives 96,131 cells (95,388 before), 28,394 of them registers, and 1,202
+clock gates.
+
+Bench time
+----------
+
+``frame_end`` now takes about 31 s at 48 lanes and the twelve runs together about
+62 s, against the 40 s that the sign-off command asks for (its gate simulation and
+mutants repeat them). Cases 7 and 8 were shortened once (case 8 from eleven trials
+with a reset each to five without, case 7 to the earliest starts of its inputs),
+from 44 s for ``frame_end`` alone. The other eleven runs and cases 1 to 6 take
+about 49 s of the total and were not changed.
+
+Weaknesses
+----------
+
+* Case 8 exercises one phase of ``HCLK`` against ``clk_core``, and its sweep spans
+  two offsets either side of the race. A handshake that shifts by three cycles or
+  more fails the case and needs its offsets moved.
+* Case 7 checks the H registers of its reports against a double-precision build of
+  the expected angles to within 0.01 pixel, since no bit-exact model of the build
+  exists.
