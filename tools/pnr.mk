@@ -287,4 +287,29 @@ trial-trunk-mend: $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/antenna_pins.txt $(SRAM_LE
 	@sed -n 2,3p $(TRUNK_TRIAL_DIR)/timing_slow_func.rpt
 	@tail -1 $(TRUNK_TRIAL_DIR)/trunks.rpt
 
-.PHONY: groute-check trial-third-plan trial-trunk-mend
+# ECO trials on the routed database: the ECO stage with flow/eco_trial_$(ECO_TRIAL).patch
+# applied to a copy of flow/ (bound, first or congestion), bound and first with their hook
+# from tools/pnr_trials as before_eco_route, then the trunk report of the ECO's layout.
+# Its record ran each at commit 7450aca (layout 45's routed database). Not part of make
+# signoff.
+ECO_TRIAL ?= bound
+ECO_TRIAL_DIR ?= $(BUILD)/trial_eco_$(ECO_TRIAL)
+eco_trial_hook_bound = eco_trunk_bound
+eco_trial_hook_first = eco_route_first
+
+trial-eco: $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed_slow.spef $(LAYOUT_DIR)/routed_fast.spef
+	rm -rf $(ECO_TRIAL_DIR)
+	mkdir -p $(ECO_TRIAL_DIR)/flow $(ECO_TRIAL_DIR)/hooks
+	cp flow/*.tcl flow/eco_trial_$(ECO_TRIAL).patch $(ECO_TRIAL_DIR)/flow/
+	cp $(LAYOUT_HOOKS)/*.tcl $(ECO_TRIAL_DIR)/hooks/
+	$(if $(eco_trial_hook_$(ECO_TRIAL)),cp tools/pnr_trials/$(eco_trial_hook_$(ECO_TRIAL)).tcl $(ECO_TRIAL_DIR)/hooks/before_eco_route.tcl)
+	cd $(ECO_TRIAL_DIR) && patch -s -p1 < flow/eco_trial_$(ECO_TRIAL).patch
+	ln -s $(abspath $(LAYOUT_DIR)/routed.odb) $(ECO_TRIAL_DIR)/routed.odb
+	$(layout_env) LAYOUT_DIR=$(ECO_TRIAL_DIR) LAYOUT_HOOKS=$(ECO_TRIAL_DIR)/hooks \
+		$(PNR) -exit $(ECO_TRIAL_DIR)/flow/eco.tcl > $(ECO_TRIAL_DIR)/eco.log 2>&1 || \
+		{ tail -30 $(ECO_TRIAL_DIR)/eco.log; exit 1; }
+	python3 scripts/report_trunks.py $(ECO_TRIAL_DIR)/eco.def --tech-lef $(SKY130HD)/lef/sky130_fd_sc_hd.tlef \
+		--out $(ECO_TRIAL_DIR)/trunks.rpt || true
+	@grep "clock_east_\(4\|8\|9\|10\|11\)_net:" $(ECO_TRIAL_DIR)/trunks.rpt
+
+.PHONY: groute-check trial-third-plan trial-trunk-mend trial-eco
