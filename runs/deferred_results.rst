@@ -105,3 +105,89 @@ Weaknesses
 * Case 7 checks the H registers of its reports against a double-precision build of
   the expected angles to within 0.01 pixel, since no bit-exact model of the build
   exists.
+
+Layout 45
+---------
+
+The new netlist was placed from the start by the flow of commit 7450aca at four
+threads (``make layout``), so the placement, the tree and the routes all moved
+against layout 44. The clock-path slew was judged at the route stage first, on the
+slow extraction that the layout reports use, with the clock report in function mode.
+
+=================================  ====================  ===========  ============  ============  ==========
+Route stage, slow, func            Placement             Tree pins    Worst         ``clk_core``  ``HCLK``
+                                                         over 0.40    slew (ns)     insertion     pins over
+                                                                                    (ns)          0.40
+=================================  ====================  ===========  ============  ============  ==========
+flow of layout 44                  layout 44             91           0.497         1.995-3.948   0
+trunk rule at single width,        layout 44             76           0.682         2.017-3.942   0
+double spacing
+length bound on trunk nets at      layout 44             79           0.494         2.018-4.015   0
+1.1 x half perimeter + 40 um
+both                               layout 44             100          0.713         2.046-3.988   0
+flow of layout 44 (layout 45)      new netlist           44           0.426         2.088-3.940   0
+south root point on a trunk lane   new netlist           36           0.464         2.021-3.794   26
+last trunk level cut at 48 leaves  new netlist           44           0.426         2.088-3.940   0
+lane, cut and bound together       new netlist           60           0.439         1.996-3.855   26
+=================================  ====================  ===========  ============  ============  ==========
+
+On layout 44's placement the slew of a trunk net follows its routed length: the
+driver's own output slew is within 5 ps of the slew at its far loads, and the five
+worst nets carry 0.30 to 0.32 pF over 1,016 to 1,216 um of wire, 1.2 to 1.6 times
+the distance between their ends. They snake between met5 tracks with short met4
+jogs (370 um of met4 on clock_south_7_net), where the south root point lies between
+the met5 straps rather than on a lane, and in the mid-height channel, where many
+trunk and signal wires share met5 at the east and west root points. No change
+above gains on both clocks, and the new netlist's own placement gave the best
+route stage, so layout 45 keeps the flow unchanged. These trials ran from copies
+of ``flow/`` outside the repository and are described here only: the single width
+is ``create_ndr -name clock_trunk -width *1 -spacing *2`` in ``flow/cts.tcl``, the
+south root ``lassign [on_lane $root_x $rise_y] - rise_y`` after ``rise_y`` is set,
+the cut a leaf count of 48 for the last trunk level's ``cluster`` call, and the
+bound a length limit of the router's own on each trunk net whose loads lie within
+60 um of each other.
+
+The layout's later stages then lost that margin. The ECO stage's incremental global
+route, which reroutes the nets round the overflow that its changes leave, moved the
+level nets that leave the east root point:
+
+=======================  ===========  ==========
+Net                      Route (um)   ECO (um)
+=======================  ===========  ==========
+clock_east_8_net         997          1,326
+clock_east_9_net         960          1,225
+clock_east_10_net        1,107        1,177
+clock_east_11_net        1,038        1,138
+clock_east_4_net         948          1,012
+=======================  ===========  ==========
+
+The antenna, hold and final stages left those lengths as they were. Three ECO
+trials on layout 45's routed database tried to keep the trunk wires: a length bound
+of 1.05 times each routed trunk net's length plus 10 um through the incremental
+route (``make trial-eco ECO_TRIAL=bound``), routing the trunk nets first, so that
+they move last, in the ECO's detailed route (``ECO_TRIAL=first``), and an
+incremental route that accepts overflow (``ECO_TRIAL=congestion``). All three left
+the five nets at the lengths above. The router's logs of layout 45's ECO and of the
+route-first and overflow trials say that the detailed route went on from parts of
+five nets' wires that the incremental global route had taken off. The log does not
+name them, but five is as many nets as grew, which points at the incremental global
+route, rerouting round its overflow, and not at the detailed route. That cause is
+not proven. The route-first trial ran through ``make trial-eco``; the other two ran
+the same patched ECO stage from the same database by hand, before the target was
+written, and the bound trial's log was not kept.
+
+=================================  =====================  =====================
+Figure (own reports)               Layout 44              Layout 45
+=================================  =====================  =====================
+tree pins over 0.40 ns, ss         92 (worst 0.497)       77 (worst 0.515)
+``clk_core`` insertion, ss         1.996 to 3.991 ns      2.088 to 3.971 ns
+trunk nets below met4              4 of 488               5 of 485
+setup at ss                        +0.091 ns              +0.125 ns
+hold at ff                         +0.010 ns              +0.010 ns
+hold buffers                       0.37% (863)            0.35% (842)
+cells                              1.469 mm2              1.484 mm2 (121,913)
+=================================  =====================  =====================
+
+Layout 45 misses the clock-path slew that the mended RTL's layout was to keep (at
+most 57 tree pins over 0.40 ns, worst at most 0.462 ns), and ``signoff/pending``
+lists it with these figures. The insertion cap is met by 29 ps.
