@@ -1336,10 +1336,12 @@ with a trunk mend after the last route (``flow/trunks.tcl``): each failing trunk
 gets those diodes and is routed again first, on two router seeds, then the nets left
 together, and a try is kept only if fewer nets fail on a clean route, the insertion
 at ss, the worst hold and the worst setup, extracted again, stay within 3, 2 and 5 ps
-of the figures from before the mend, and no slack is negative. On layout 44 it leaves
-4 of 488 nets below met4, all four M-level nets to which the ECO gave port
-registers' delay-cell leaves: routed again together they pass, but the worst hold
-then falls by 14 ps (run record "Layouts 42 to 44"). Mending all failing nets in
+of the figures from before the mend, and no slack is negative. On layout 45 it keeps
+one try and leaves 5 of 485 nets below met4: four M-level nets to which the ECO gave
+port registers' delay-cell leaves, and clock_east_11_net, a level net from the east
+root point. Routed again together, all but two pass, but the worst hold then falls
+from 0.022 to 0.012 ns on one seed and below zero on the other (run record "Deferred
+results and the acceptance cycle"). Mending all failing nets in
 rounds without that check moved trunk nets on the way to the latest registers and
 raised the insertion by 0.08 ns (layout 40, run record "Trunk mend").
 

@@ -176,6 +176,13 @@ not proven. The route-first trial ran through ``make trial-eco``; the other two 
 the same patched ECO stage from the same database by hand, before the target was
 written, and the bound trial's log was not kept.
 
+The trunk mend found 7 of 485 trunk nets with pieces below met4 after the ECO. It
+kept one try (clock_west_8_2_net on its second seed) and took back the others: all
+five left nets routed together again failed only two, but the worst hold fell from
+0.022 to 0.012 ns on the first seed and to -0.012 ns on the second, by its own
+extraction. Four of the five carry the ECO's delay-cell leaves of port registers,
+and the fifth is clock_east_11_net, one of the level nets that the ECO moved.
+
 =================================  =====================  =====================
 Figure (own reports)               Layout 44              Layout 45
 =================================  =====================  =====================
