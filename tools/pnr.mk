@@ -288,7 +288,7 @@ trial-trunk-mend: $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/antenna_pins.txt $(SRAM_LE
 	@tail -1 $(TRUNK_TRIAL_DIR)/trunks.rpt
 
 # ECO trials on the routed database: the ECO stage with flow/eco_trial_$(ECO_TRIAL).patch
-# applied to a copy of flow/ (bound, first or congestion), bound and first with their hook
+# applied to a copy of flow/ (bound, first, congestion or keep), bound and first with their hook
 # from tools/pnr_trials as before_eco_route, then the trunk report of the ECO's layout.
 # Its record ran each at commit 7450aca (layout 45's routed database). Not part of make
 # signoff.
