@@ -174,7 +174,11 @@ name them, but five is as many nets as grew, which points at the incremental glo
 route, rerouting round its overflow, and not at the detailed route. That cause is
 not proven. The route-first trial ran through ``make trial-eco``; the other two ran
 the same patched ECO stage from the same database by hand, before the target was
-written, and the bound trial's log was not kept.
+written, and the bound trial's log was not kept. A fourth trial, the overflow one
+with no rounds of overflow repair (``ECO_TRIAL=keep``, through ``make trial-eco``),
+still took off parts of five nets' wires and gave 1,160, 1,076, 1,319, 1,083 and
+1,127 um for the five nets in the order of the table: shorter for three and longer
+for two, so it was not taken further.
 
 The trunk mend found 7 of 485 trunk nets with pieces below met4 after the ECO. It
 kept one try (clock_west_8_2_net on its second seed) and took back the others: all
