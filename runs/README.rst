@@ -384,3 +384,23 @@ corner (hold) unless the row says otherwise.
      - 7.595 mm2 die, 1.469 mm2 cells
      - ``signoff_12.rst``, ``signoff.csv`` (written by ``signoff run --record``); SIGNOFF PASS, own layout reports fail
 
+   * - layout_45
+     - 7450aca (the netlist of 4773b7f: result buffer and whole-set acceptance)
+     - final, own reports; route-stage clock trials; ECO trials from its route
+     - +0.128 sign-off; +0.125 own report
+     - 0
+     - +0.0050 sign-off; +0.010 own report at ff
+     - 0 router
+     - not run
+     - 7.595 mm2 die, 1.484 mm2 cells
+     - ``layout.csv``, ``deferred_results.rst``; route stage 44 tree pins over 0.40 ns (worst 0.426), final 77 (worst 0.515) after the ECO moved the east level nets; insertion 2.088 to 3.971 ns; 5 of 485 trunk nets below met4; judged whole by sign-off run 13
+   * - signoff_13
+     - 7450aca (layout_45: the result buffer and whole-set acceptance, placed afresh)
+     - whole ``make signoff``
+     - +0.128; +0.125 own report on the same extraction
+     - 0
+     - +0.0050; +0.010 own report at ff
+     - 0 router
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.484 mm2 cells
+     - ``signoff_13.rst``, ``signoff.csv`` (written by ``signoff run --record``); SIGNOFF PASS, own layout reports fail

@@ -202,3 +202,7 @@ cells                              1.469 mm2              1.484 mm2 (121,913)
 Layout 45 misses the clock-path slew that the mended RTL's layout was to keep (at
 most 57 tree pins over 0.40 ns, worst at most 0.462 ns), and ``signoff/pending``
 lists it with these figures. The insertion cap is met by 29 ps.
+
+Sign-off run 13 built the same layout from a clean clone of commit 7450aca, with the
+same clock, trunk and layout reports, and gave SIGNOFF PASS with setup +0.128 ns and
+hold +0.0050 ns (run record "Sign-off run 13").
