@@ -224,6 +224,10 @@ proc leaf_place {x y} {
     return [list $x $best]
 }
 
+# The clock trees' wires as routed, for those nets that the ECO does not change
+source [file join [file dirname [info script]] trunk_hold.tcl]
+set trunk_held [trunk_hold_save]
+
 # A port register far from the mean gets a leaf of its own on the trunk lane nearest it:
 # a clock buffer or a clock delay cell, on a net of the level above nearby, whichever pair
 # the timer puts nearest the mean. Moving it onto a far leaf instead lengthened that leaf's wire and broke the
@@ -381,12 +385,20 @@ check_placement
 layout_hook before_route
 global_route -end_incremental
 detailed_route -output_drc $layout_dir/eco_drc.rpt -droute_end_iter 64
+# The detailed route after the incremental global route also reroutes nets round the
+# ECO's overflow, held trunk nets among them: those get their wires back after this route,
+# the timing repair's and the antenna repair's, and each is run again with them kept
+trunk_hold_route trunk_held "ECO route" $layout_dir/eco_drc.rpt
 layout_hook after_route
+trunk_hold_route trunk_held "timing repair" $layout_dir/eco_drc.rpt
 if {[check_antennas] > 0} {
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
     detailed_route -output_drc $layout_dir/eco_drc.rpt -droute_end_iter 64
+    trunk_hold_route trunk_held "antenna repair" $layout_dir/eco_drc.rpt
 }
 check_antennas -report_file $layout_dir/eco_antenna.rpt
+trunk_hold_restore trunk_held "after the ECO" 0
+trunk_hold_end trunk_held
 
 extract_corners
 report_ports after $port_registers [register_latencies] $mean
