@@ -57,7 +57,7 @@ $(eval $(call layout_stage,cts,cts,$(call layout_db,place,placed),clock_ports))
 $(eval $(call layout_stage,route,routed,$(call layout_db,cts,cts),))
 $(eval $(call layout_stage,eco,eco,$(call layout_db,route,routed) \
 	$(LAYOUT_DIR)/routed_slow.spef:$(LAYOUT_DIR)/spef_routed_slow.inputs \
-	$(LAYOUT_DIR)/routed_fast.spef:$(LAYOUT_DIR)/spef_routed_fast.inputs,clock_ports))
+	$(LAYOUT_DIR)/routed_fast.spef:$(LAYOUT_DIR)/spef_routed_fast.inputs,clock_ports trunk_hold))
 $(eval $(call layout_stage,antenna,antenna,$(call layout_db,eco,eco) \
 	$(LAYOUT_DIR)/antenna_pins.txt:$(LAYOUT_DIR)/antenna_check.inputs scripts/report_trunks.py,trunks))
 $(eval $(call layout_stage,hold,hold,$(call layout_db,antenna,antenna) \
