@@ -1328,6 +1328,22 @@ beside it, because the longer leaf net costs time that the move must gain (layou
 36). In layout 37 this left three touched trunk nets below met4, against six in
 layout 34 (run record "ECO leaves on the trunk lanes").
 
+The ECO's detailed routes also reroute nets that it did not touch: the detailed route
+after its incremental global route takes parts of the wires off the nets that the
+global route moved round the ECO's overflow, and routes them again. In layout 45 this
+lengthened five level nets at the east root point by 64 to 329 um each
+(clock_east_8_net from 997 to 1,326 um), and the worst clock-path slew went from
+0.426 ns after the route stage to 0.515 ns. The ECO therefore holds
+the clock trees' routed wires (``flow/trunk_hold.tcl``): it copies the wires and
+route guides of every trunk net and of the clock roots before its edits, and after
+each of its detailed routes (the ECO's own, the timing repair's and the antenna
+repair's) a held net whose pins and cells have not moved and whose wire has grown by
+more than 3% and 10 um gets its copies back. The route then runs again with those
+nets routed first, so that the nets routed into their place give way, for up to four
+rounds. In layout 46 the five level nets end at 940 to 1,104 um (run record
+"Deferred results and the acceptance cycle"). Nets whose pins the ECO changes, the
+M-level nets that take new leaves, are routed again whole and are not held.
+
 The three touched nets fail for another cause as well: the ECO's delay cells have
 0.213 um2 of gate at their input, so a met4 branch of about 53 um to one of them
 breaks the antenna ratio of 400, and the router takes such a branch to met1 to met3.
@@ -1336,11 +1352,12 @@ with a trunk mend after the last route (``flow/trunks.tcl``): each failing trunk
 gets those diodes and is routed again first, on two router seeds, then the nets left
 together, and a try is kept only if fewer nets fail on a clean route, the insertion
 at ss, the worst hold and the worst setup, extracted again, stay within 3, 2 and 5 ps
-of the figures from before the mend, and no slack is negative. On layout 45 it keeps
-one try and leaves 5 of 485 nets below met4: four M-level nets to which the ECO gave
-port registers' delay-cell leaves, and clock_east_11_net, a level net from the east
-root point. Routed again together, all but two pass, but the worst hold then falls
-from 0.022 to 0.012 ns on one seed and below zero on the other (run record "Deferred
+of the figures from before the mend, and no slack is negative. On layout 46 it keeps
+no try and leaves 5 of 485 nets below met4: four M-level nets to which the ECO gave
+port registers' delay-cell leaves, and clock_east_7_net, a level net from the east
+root point with a piece of 12.9 um on met1 to met3. Routed again together, all but
+one or two pass, but the worst hold by the mend's own extraction then falls from
+0.016 ns to 0.001 ns on one seed and below zero on the other (run record "Deferred
 results and the acceptance cycle"). Mending all failing nets in
 rounds without that check moved trunk nets on the way to the latest registers and
 raised the insertion by 0.08 ns (layout 40, run record "Trunk mend").

@@ -171,9 +171,11 @@ the five nets at the lengths above. The router's logs of layout 45's ECO and of 
 route-first and overflow trials say that the detailed route went on from parts of
 five nets' wires that the incremental global route had taken off. The log does not
 name them, but five is as many nets as grew, which points at the incremental global
-route, rerouting round its overflow, and not at the detailed route. That cause is
-not proven. The route-first trial ran through ``make trial-eco``; the other two ran
-the same patched ECO stage from the same database by hand, before the target was
+route, rerouting round its overflow, and not at the detailed route. The probe in
+"Layout 46: trunk wires held through the ECO" below settles it: the nets grow in the
+detailed route, on the incremental global route's new routes for them. The
+route-first trial ran through ``make trial-eco``; the other two ran the same patched
+ECO stage from the same database by hand, before the target was
 written, and the bound trial's log was not kept. A fourth trial, the overflow one
 with no rounds of overflow repair (``ECO_TRIAL=keep``, through ``make trial-eco``),
 still took off parts of five nets' wires and gave 1,160, 1,076, 1,319, 1,083 and
@@ -206,3 +208,87 @@ lists it with these figures. The insertion cap is met by 29 ps.
 Sign-off run 13 built the same layout from a clean clone of commit 7450aca, with the
 same clock, trunk and layout reports, and gave SIGNOFF PASS with setup +0.128 ns and
 hold +0.0050 ns (run record "Sign-off run 13").
+
+Layout 46: trunk wires held through the ECO
+-------------------------------------------
+
+The trials below compare every trunk net's wire with its routed length after each
+step of the ECO, and so showed where the level nets grow. Right after
+``global_route -end_incremental`` every trunk net still had its routed wire at its
+length (first trial); the detailed route after it went on from parts of five nets'
+wires that the incremental global route had taken off, and after that route the five
+level nets of the table above had their layout 45 lengths (clock_east_8_net
+1,325.9 um, second and third trials). The nets therefore grow in the ECO's first detailed
+route, on the incremental global route's new routes for them, and the antenna, hold
+and final stages leave them as they are.
+
+The ECO stage now keeps copies of the wires and route guides of every trunk net and of
+the clock roots (558 nets) from before its edits, and after a detailed route gives a
+net whose pins and cells have not moved its copies back; the route then runs again
+with the restored nets routed first (``flow/trunk_hold.tcl``, commits 8443619 and
+f452374). The trials below ran the ECO stage on layout 45's routed database at four
+threads, each from a copy of the flow outside the repository; the third row is the
+committed flow.
+
+=====================================  ====================================================
+Trial                                  Result
+=====================================  ====================================================
+restore once, after the timing         at the ECO's end clock_east_8_net 1,188 um,
+repair, plain detailed route           clock_east_7_net 1,218 um (988 routed); not taken on
+restore every net whose wire length    own layout reports: 59 tree pins over 0.40 ns, worst
+or guides changed by over 1% and       0.449 ns, insertion 2.088 to 3.954 ns, 6 of 485 trunk
+5 um, after each of the three routes,  nets below met4; clock_west_1_net grew from 945 to
+one route again                        1,028 um and clock_east_4_net to 1,159 um
+restore every net grown by over 3%     own layout reports: 50 tree pins over 0.40 ns, worst
+and 10 um, up to four rounds after     0.457 ns, insertion 2.056 to 3.921 ns, 5 of 485 trunk
+each route (layout 46)                 nets below met4; at the ECO's end 2 of 558 nets
+                                       still grown past the bound
+the same, holding only the 33 level    own layout reports: 68 tree pins over 0.40 ns, worst
+nets (names clock_*_N_net)             0.451 ns, insertion 2.088 to 3.974 ns, 5 of 485 trunk
+                                       nets below met4; no level net grown past the bound
+                                       at the ECO's end, yet more pins over on the east and
+                                       west levels (cause not traced)
+=====================================  ====================================================
+
+Lengths of the level nets that changed most, in um (33 level nets in all):
+
+=======================  ========  ==========  ===================  ==========
+Net                      Route     ECO of      ECO, restore on      ECO of
+                                   layout 45   any change           layout 46
+=======================  ========  ==========  ===================  ==========
+clock_east_4_net         948       1,012       1,159                940
+clock_east_7_net         988       992         995                  951
+clock_east_8_net         997       1,326       997                  1,034
+clock_east_9_net         960       1,225       960                  974
+clock_east_10_net        1,107     1,177       1,106                1,100
+clock_east_11_net        1,038     1,138       1,030                1,104
+clock_west_1_net         945       932         1,028                968
+all 33 level nets        25,514    26,425      25,773               25,498
+=======================  ========  ==========  ===================  ==========
+
+The detailed route after a restore keeps most restored wires but still moves some of
+them to make room: restoring on any small change restored 44 nets in its first round
+and left 42 changed, and four rounds on growth alone left 2. In layout 46 the worst
+tree pins are now the copies of clock_south_7_5, an M-level net to which the ECO adds
+a port register's leaf and which it therefore routes again whole (0.457 ns, against
+0.412 ns in layout 45), then the copies of clock_west_3 (0.437 ns) and the east pin
+buffers' level (0.429 ns).
+
+Layout 46 was built from layout 45's routed database by the ECO, antenna, hold and
+final stages of that flow (its flow files differed from commit 8443619 only in
+comments), and the layout reports and hand-off views of commit bc1a583 come from it.
+
+=================================  =====================  =====================
+Figure (own reports)               Layout 45              Layout 46
+=================================  =====================  =====================
+tree pins over 0.40 ns, ss         77 (worst 0.515)       50 (worst 0.457)
+``clk_core`` insertion, ss         2.088 to 3.971 ns      2.056 to 3.921 ns
+trunk nets below met4              5 of 485               5 of 485
+setup at ss                        +0.125 ns              +0.159 ns
+hold at ff                         +0.010 ns              +0.011 ns
+hold buffers                       0.35% (842)            0.33% (782)
+=================================  =====================  =====================
+
+Layout 46 meets the slew figure asked for the mended RTL's layout (at most 57 tree pins
+over 0.40 ns, worst at most 0.462 ns) with the insertion cap met, and still misses the
+0.40 ns target itself; ``signoff/pending`` carries its figures.
