@@ -404,3 +404,23 @@ corner (hold) unless the row says otherwise.
      - 0 (KLayout), LVS clean
      - 7.595 mm2 die, 1.484 mm2 cells
      - ``signoff_13.rst``, ``signoff.csv`` (written by ``signoff run --record``); SIGNOFF PASS, own layout reports fail
+   * - layout_46
+     - bc1a583 (the netlist of 4773b7f; the ECO holds the clock trees' routed wires, flow of 8443619)
+     - final, own reports; four hold trials from layout 45's route
+     - +0.175 sign-off; +0.159 own report
+     - 0
+     - +0.0090 sign-off; +0.011 own report at ff
+     - 0 router
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.483 mm2 cells
+     - ``layout.csv``, ``deferred_results.rst``; 50 tree pins over 0.40 ns (worst 0.457), insertion 2.056 to 3.921 ns, 5 of 485 trunk nets below met4; judged whole by sign-off run 14
+   * - signoff_14
+     - bc1a583 (layout_46: the ECO holds the clock trees' routed wires)
+     - whole ``make signoff``
+     - +0.175; +0.159 own report on the same extraction
+     - 0
+     - +0.0090; +0.011 own report at ff
+     - 0 router
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.483 mm2 cells
+     - ``signoff_14.rst``, ``signoff.csv`` (written by ``signoff run --record``); SIGNOFF PASS, own layout reports fail

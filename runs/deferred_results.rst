@@ -292,3 +292,8 @@ hold buffers                       0.35% (842)            0.33% (782)
 Layout 46 meets the slew figure asked for the mended RTL's layout (at most 57 tree pins
 over 0.40 ns, worst at most 0.462 ns) with the insertion cap met, and still misses the
 0.40 ns target itself; ``signoff/pending`` carries its figures.
+
+Sign-off run 14 built the same layout from a clean clone of commit bc1a583 (its routed
+and ECO DEFs byte for byte those of layout 46), with the same clock, trunk and layout
+reports, and gave SIGNOFF PASS with setup +0.175 ns and hold +0.0090 ns (run record
+"Sign-off run 14: layout 46, at commit bc1a583").
