@@ -47,7 +47,11 @@ foreach entry $failing {
     set iterm [$inst findITerm [string range $pin_path [expr {$slash + 1}] end]]
     set box [$iterm getBBox]
     set diode [odb::dbInst_create $block $diode_master antenna_eco_[incr count]]
+    # The clock tree's nets are dont_touch, which a connection must lift for a moment
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm DIODE] connect $net
+    $net setDoNotTouch $kept
     $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $diode setPlacementStatus PLACED
     if {[$net getWire] ne "NULL"} {

@@ -44,10 +44,12 @@ set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 # The pin's net rises up the channel west of the store column to the pin buffers, two
 # for each half of the die. They drive the rest of the channel and a met5 run along
 # the mid-height channel to their half's root point, where copies of the first trunk
-# level start, each on one of the two. From there every level is a set of clkbuf_16 copies at one point, each
-# driving one wire to the point of its part of the sinks, so that each level covers
-# distance and fans out at once. The last level drives clock gates, free registers and
-# SRAM clock pins directly.
+# level start, each on one of the two. From there every level is a set of copies at one
+# point, each driving one wire to the point of its part of the sinks, so that each level
+# covers distance and fans out at once. The pin buffers and the two upper trunk levels
+# drive wires of up to about 1,100 um, and each of their copies is an inverter pair; the
+# last trunk level and the last-level buffers are clkbuf_16. The last level drives clock
+# gates, free registers and SRAM clock pins directly.
 set clock_net [[$block findBTerm clk_core] getNet]
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -184,6 +186,153 @@ proc place_buffer {name input_net x y} {
     return $buffer
 }
 
+# A trunk stage that drives a long wire: an inverter pair at one point. A clkinv_16's
+# output slew grows by 0.93 ns for each pF at ss, a clkbuf_16's rising one by 1.44
+# (Liberty), so the pair drives about 0.3 pF within 0.32 ns where the buffer reaches
+# 0.44 ns. The input inverter takes the stage's name, so that the wire of the level
+# above still ends on instances named by the tree, and the output inverter drives the
+# stage's net.
+proc place_pair {name input_net x y front_cell} {
+    global block db clock_drive_cell
+    set front [odb::dbInst_create $block [$db findMaster $front_cell] $name]
+    set inner [odb::dbNet_create $block "${name}_front_net"]
+    $inner setSigType CLOCK
+    set drive [odb::dbInst_create $block [$db findMaster $clock_drive_cell] "${name}_drive"]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    if {$input_net ne ""} {
+        [$front findITerm A] connect $input_net
+    }
+    [$front findITerm Y] connect $inner
+    [$drive findITerm A] connect $inner
+    [$drive findITerm Y] connect $net
+    lassign [pair_slot $x $y [[$front getMaster] getWidth] [[$drive getMaster] getWidth]] fx dx sy
+    global row_orients
+    foreach {inst ix} [list $front $fx $drive $dx] {
+        $inst setOrient [dict get $row_orients $sy]
+        $inst setLocation $ix $sy
+    }
+    foreach inst [list $front $drive] {
+        $inst setPlacementStatus LOCKED
+    }
+    return $front
+}
+
+# Places of the pairs: each pair's output inverter abuts its input inverter in one row,
+# on the first free span nearest its point, clear of the taps, the macros with their
+# halos and the pairs placed before it. The pairs are locked there before legalisation,
+# which moves the logic out of their way. Legalised from one point, the up to 22
+# inverters of a point's pairs end up mixed over some 40 um, and the router then joins
+# the two inverters of a pair over up to 60 um of wire below met4.
+set pair_spans {}
+set fixed_spans {}
+set macro_spans {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_spans [list [expr {[$box xMin] - round($macro_halo_x * $dbu)}] [expr {[$box yMin] - round($macro_halo_y * $dbu)}] \
+            [expr {[$box xMax] + round($macro_halo_x * $dbu)}] [expr {[$box yMax] + round($macro_halo_y * $dbu)}]]
+    } elseif {[$inst getPlacementStatus] in {FIRM LOCKED FIXED} || [[$inst getMaster] getName] eq $tap_cell} {
+        dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set row_orients {}
+foreach row [$block getRows] {
+    dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+dict for {row_y spans} $fixed_spans {
+    dict set fixed_spans $row_y [lsort -integer -index 0 $spans]
+}
+
+# Whether a span of a row is clear: the fixed cells of the row lie sorted and apart, so
+# only the last that starts before the span's end can reach into it
+proc span_free {x0 x1 y height} {
+    global fixed_spans pair_spans macro_spans
+    if {[dict exists $fixed_spans $y]} {
+        set spans [dict get $fixed_spans $y]
+        set k [lsearch -bisect -integer -index 0 $spans [expr {$x1 - 1}]]
+        if {$k >= 0 && [lindex $spans $k 1] > $x0} {
+            return 0
+        }
+    }
+    if {[dict exists $pair_spans $y]} {
+        foreach span [dict get $pair_spans $y] {
+            if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+                return 0
+            }
+        }
+    }
+    foreach box $macro_spans {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y < $by1 && $y + $height > $by0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The free span nearest the point (Manhattan distance of its lower left corner from the
+# pair's centred place), row by row outwards
+proc pair_slot {x y front_width drive_width} {
+    global pair_spans block
+    set row [lindex [$block getRows] 0]
+    lassign [$row getOrigin] row_x row_y
+    set site [[$row getSite] getWidth]
+    set height [[$row getSite] getHeight]
+    set width [expr {$front_width + $drive_width}]
+    set base_x [expr {$row_x + round(double($x - $width / 2 - $row_x) / $site) * $site}]
+    set base_y [expr {$row_y + round(double($y - $row_y) / $height) * $height}]
+    set best ""
+    for {set r 0} {$r <= 40} {incr r} {
+        if {$best ne "" && $r * $height >= [lindex $best 0]} {
+            break
+        }
+        foreach dy [lsort -unique -integer [list $r [expr {-$r}]]] {
+            set sy [expr {$base_y + $dy * $height}]
+            for {set s 0} {$s <= 400} {incr s} {
+                set cost [expr {$s * $site + $r * $height}]
+                if {$best ne "" && $cost >= [lindex $best 0]} {
+                    break
+                }
+                foreach ds [lsort -unique -integer [list $s [expr {-$s}]]] {
+                    set left [expr {$base_x + $ds * $site}]
+                    if {[span_free $left [expr {$left + $width}] $sy $height]} {
+                        set best [list $cost $left $sy]
+                        break
+                    }
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "clock: no free span for a pair near [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+    }
+    lassign $best - left sy
+    dict lappend pair_spans $sy [list $left [expr {$left + $width}]]
+    return [list $left [expr {$left + $front_width}] $sy]
+}
+
+# The net that a stage drives, and its cells (the buffer, or both inverters of a pair)
+proc stage_net {stage} {
+    return [[ord::get_db_block] findNet "[$stage getName]_net"]
+}
+
+proc stage_cells {stage} {
+    set drive [[ord::get_db_block] findInst "[$stage getName]_drive"]
+    if {$drive eq "NULL"} {
+        return [list [$stage getName]]
+    }
+    return [list [$stage getName] [$drive getName]]
+}
+
+proc stage_nets {stage} {
+    set nets [list "[$stage getName]_net"]
+    if {[[ord::get_db_block] findNet "[$stage getName]_front_net"] ne "NULL"} {
+        lappend nets "[$stage getName]_front_net"
+    }
+    return $nets
+}
+
 # Last level: a clkbuf_16 for each group of gates, free registers and SRAM clock pins
 set leaf_loads {}
 foreach iterm [$clock_net getITerms] {
@@ -290,7 +439,7 @@ set group_span [expr {round($clock_group_span * $dbu)}]
 set reach [expr {round($clock_trunk_reach * $dbu)}]
 set longest {}
 proc grow {name level x y nodes input_net} {
-    global level_spans group_span clock_group_count trunk_cells trunk_nets reach longest dbu
+    global level_spans group_span clock_group_count trunk_cells trunk_nets reach longest dbu clock_front_cell
     if {$level == [llength $level_spans]} {
         set k 0
         foreach group [cluster $nodes $clock_group_count $group_span] {
@@ -312,10 +461,11 @@ proc grow {name level x y nodes input_net} {
         if {$length > $reach} {
             puts "clock: ${name}_[expr {$k + 1}] reaches [expr {$length / $dbu}] um"
         }
-        set buffer [place_buffer ${name}_[incr k] [lindex $input_net [expr {$k % [llength $input_net]}]] $x $y]
-        set net [[$buffer findITerm X] getNet]
-        lappend trunk_cells [$buffer getName]
-        lappend trunk_nets [$net getName]
+        set buffer [place_pair ${name}_[incr k] [lindex $input_net [expr {$k % [llength $input_net]}]] $x $y \
+            $clock_front_cell]
+        set net [stage_net $buffer]
+        lappend trunk_cells {*}[stage_cells $buffer]
+        lappend trunk_nets {*}[stage_nets $buffer]
         grow ${name}_$k [expr {$level + 1}] $px $py $part $net
     }
 }
@@ -351,10 +501,10 @@ foreach region {south west east} offset [list 0 [expr {-$clock_root_west}] $cloc
     }
     set root_nets {}
     for {set k 1} {$k <= $copies} {incr k} {
-        set pin_buffer [place_buffer clock_pin_${region}_$k $clock_net $root_x $rise_y]
-        lappend trunk_cells [$pin_buffer getName]
-        lappend trunk_nets "[$pin_buffer getName]_net"
-        lappend root_nets [[$pin_buffer findITerm X] getNet]
+        set pin_buffer [place_pair clock_pin_${region}_$k $clock_net $root_x $rise_y $clock_pin_front_cell]
+        lappend trunk_cells {*}[stage_cells $pin_buffer]
+        lappend trunk_nets {*}[stage_nets $pin_buffer]
+        lappend root_nets [stage_net $pin_buffer]
     }
     grow clock_$region 0 $hx $hy $nodes $root_nets
     puts "clock: $region, [llength $nodes] last-level buffers, root point at [expr {$hx / $dbu}] [expr {$hy / $dbu}] um"

@@ -145,6 +145,7 @@ proc pin_latency {pin} {
 # late gate of sign-off run 8 would stay 0.48 ns late by the estimate.
 set middles {}
 set uppers {}
+set net_slew {}
 foreach net [$block getNets] {
     if {![regexp {^clock_(south|west|east)(_[0-9]+)+_net$} [$net getName]]} {
         continue
@@ -170,6 +171,24 @@ foreach net [$block getNets] {
     } elseif {$upper ne ""} {
         lappend uppers [list $net $places $upper]
     }
+    if {$time ne "" || $upper ne ""} {
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets [timer_name $net]] -filter "direction == input"] {
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        dict set net_slew [$net getName] $worst
+    }
+}
+
+# Slew on a net that takes new leaves: its worst load pin on the routed wires, raised by
+# the estimated slew of the wire and pins that the leaves add. A candidate net that the
+# new leaf would take past the bound is not taken: a leaf's branch of up to 300 um adds
+# up to 0.1 ns.
+set net_added {}
+proc added_slew {net extra} {
+    global net_slew net_added eco_slew_per_pf
+    set added [expr {[dict exists $net_added [$net getName]] ? [dict get $net_added [$net getName]] : 0.0}]
+    return [expr {[dict get $net_slew [$net getName]] + $eco_slew_per_pf * ($added + $extra)}]
 }
 
 # Trunk lanes: rows where the power grid leaves out a met5 pair. Only there can a branch
@@ -282,10 +301,21 @@ foreach inst $port_registers {
     }
     foreach middle $levels {
         lassign $middle net places time
+        set branch ""
+        foreach place $places {
+            lassign $place mx my
+            set distance [expr {abs($mx - $leaf_x) + abs($my - $leaf_y)}]
+            if {$branch eq "" || $distance < $branch} {
+                set branch $distance
+            }
+        }
         foreach place $places {
             lassign $place mx my
             if {abs($mx - $x) + abs($my - $y) <= $port_radius} {
-                lappend nearby [list $net $time]
+                set extra [expr {$branch / double($dbu) * $eco_wire_cap + $eco_leaf_cap}]
+                if {[added_slew $net $extra] <= $eco_port_slew_limit} {
+                    lappend nearby [list $net $time $extra]
+                }
                 break
             }
         }
@@ -312,7 +342,7 @@ foreach inst $port_registers {
         set input [get_pins "[$buffer getName]/A"]
         set output [get_pins "[$buffer getName]/X"]
         foreach candidate $nearby {
-            lassign $candidate net time
+            lassign $candidate net time extra
             set input_net [[$buffer findITerm A] getNet]
             if {$input_net ne "NULL"} {
                 $input_net setDoNotTouch 0
@@ -329,7 +359,7 @@ foreach inst $port_registers {
             }
             set estimate [expr {$time + $late - $early + $through}]
             if {abs($estimate - $mean) < $best_error} {
-                set best [list $cell $net]
+                set best [list $cell $net $extra]
                 set best_error [expr {abs($estimate - $mean)}]
             }
         }
@@ -348,7 +378,9 @@ foreach inst $port_registers {
         incr moved -1
         continue
     }
-    lassign $best cell net
+    lassign $best cell net extra
+    set before [expr {[dict exists $net_added [$net getName]] ? [dict get $net_added [$net getName]] : 0.0}]
+    dict set net_added [$net getName] [expr {$before + $extra}]
     $buffer swapMaster [[ord::get_db] findMaster $cell]
     $net setDoNotTouch 0
     [$buffer findITerm A] connect $net
@@ -358,8 +390,9 @@ foreach inst $port_registers {
             odb::dbWire_destroy [$changed getWire]
         }
     }
-    puts [format "eco: %s %+.3f ns from the mean, own %s on %s, estimate %+.3f ns" [$inst getName] \
-        [expr {[dict get $latency $name] - $mean}] $cell [$net getName] $best_error]
+    puts [format "eco: %s %+.3f ns from the mean, own %s on %s, estimate %+.3f ns, slew on the net %.3f ns" \
+        [$inst getName] [expr {[dict get $latency $name] - $mean}] $cell [$net getName] $best_error \
+        [added_slew $net 0.0]]
 }
 puts "eco: $moved port registers on leaves of their own"
 foreach inst $port_registers {

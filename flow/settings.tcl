@@ -63,10 +63,13 @@ set antenna_margin 30
 # clk_core: pin buffers 480 um up the pin's channel, one for the south (below the
 # store column's lowest macro) and two for each of the west and east above it, drive
 # the south's root point at their own place and the root points 250 um west and east
-# in the mid-height channel. Below them two trunk levels of clkbuf_16 copies reach
-# parts of at most 1,200 and 600 um (half perimeter), at most 780 um of wire along a
-# way whose upright legs keep off the macros, and a third drives groups of up to 6
-# last-level buffers within 450 um. A last-level buffer
+# in the mid-height channel. Below them two trunk levels of copies reach parts of at
+# most 1,200 and 600 um (half perimeter), at most 780 um of wire along a way whose
+# upright legs keep off the macros, and a third drives groups of up to 6 last-level
+# buffers within 450 um. Each pin buffer and each copy of the two upper trunk levels is
+# an inverter pair, a small input inverter abutting a clkinv_16 (clkinv_2 for the pin
+# buffers, whose inputs load the pin's net, clkinv_4 below); the third trunk level and
+# the last-level buffers are clkbuf_16. A last-level buffer
 # drives up to 16 gates, registers or SRAM clock pins within 120 um. Trunk and
 # last-level buffers stand on the lane rows that the power grid leaves free of met5
 # (gaps of 30 um and more), if one is within 70 um.
@@ -74,6 +77,9 @@ set antenna_margin 30
 # last-level net within 150 um whose arrival is nearest the mean of the registers,
 # at most two more loads a net. HCLK is left to the tool.
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_drive_cell sky130_fd_sc_hd__clkinv_16
+set clock_front_cell sky130_fd_sc_hd__clkinv_4
+set clock_pin_front_cell sky130_fd_sc_hd__clkinv_2
 set clock_max_slew 0.40
 set clock_max_skew 0.15
 set trunk_bottom_layer met4
@@ -120,6 +126,14 @@ set eco_port_tolerance 0.10
 set eco_port_gain 0.05
 set eco_port_radius 300.0
 set eco_port_leaf_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+# A net takes a new leaf only while its estimated slew stays within 0.37 ns at ss: the
+# worst load pin on the routed wires, and 1.5 ns/pF (a clkbuf_16's rise at ss, 1.44) for
+# each leaf's branch at 0.25 fF/um (routed trunk nets carry 0.19 to 0.26) and its
+# input, at most 3 fF
+set eco_port_slew_limit 0.37
+set eco_slew_per_pf 1.5
+set eco_wire_cap 0.00025
+set eco_leaf_cap 0.003
 set eco_cap_margin 10
 set eco_slew_margin 5
 
