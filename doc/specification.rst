@@ -1147,7 +1147,7 @@ Clock tree
 
 ``clk_core`` enters on the south edge at the foot of the 60 um channel between
 the west band and the store column (x = 1,546.75 um). Its sinks are the clock
-gates, the free registers and the SRAM clock pins, 12,520 in all (layout 34),
+gates, the free registers and the SRAM clock pins, 12,564 in all (layout 47),
 over the whole core. The far ones sit up to 3,680 um (Manhattan) from the pin
 in the north-east of the east band and 3,500 to 3,550 um in the north-west
 corner of the west band, and
@@ -1155,23 +1155,23 @@ the pin cannot move closer to one corner without moving away from the other.
 
 Every sink is reached through the same levels, and each level both covers
 distance and fans out. All copies of one level stand at their parent's point and
-load its net only with their inputs (7.5 fF each), so a level fans out without a
+load its net only with their inputs (5 to 10 fF each), so a level fans out without a
 level of its own:
 
 =====  ==========================================  ==========================================
 Level  Cell and place                              Drives
 =====  ==========================================  ==========================================
 pin    the surrounding block's driver              the pin buffers, 480 um up the channel
-P      ``clkbuf_16``: one for the south region,    the region's root point: for the south
-       two for the west and two or three for the   the pin buffers' own place, for the west
-       east (copies on the pin's net)              and east 250 um to either side of the
-                                                   channel in the mid-height channel
-D1     copies at the root point                    one part of the region (at most 1,200 um,
-                                                   half perimeter), at most 700 to 780 um
+P      a pair of a ``clkinv_2`` and a              the region's root point: for the south
+       ``clkinv_16``: one for the south region,    the pin buffers' own place, for the west
+       two for the west and two for the east       and east 250 um to either side of the
+       (copies on the pin's net)                   channel in the mid-height channel
+D1     pairs of a ``clkinv_4`` and a               one part of the region (at most 1,200 um,
+       ``clkinv_16``, copies at the root point     half perimeter), at most 700 to 780 um
                                                    of wire away
-D2     copies at the part's point                  one part of it (600 um), at most 780 to
+D2     such pairs, copies at the part's point      one part of it (600 um), at most 780 to
                                                    820 um away
-M      copies at that part's point                 up to 6 last-level buffers within 450 um
+M      ``clkbuf_16`` copies at that part's point   up to 6 last-level buffers within 450 um
 L      ``clkbuf_16`` at a group's median           up to 16 gates, registers or SRAM clock
                                                    pins within 120 um
 G      ``sdlclkp_4``                               up to 8 registers within 80 um
@@ -1182,46 +1182,47 @@ through the mid-height channel, its branches went round that macro at twice
 their planned length. A part's point is the median of its last-level buffers,
 moved back to the level's reach along the way that a trunk can take (across on
 met5, up and down on met4 only where no macro stands), then onto the nearest
-lane of the power grid and off the macros. Gated registers see seven cells from
-the pin (P, D1, D2, M, L, G and the register) and free registers six, so they
-are clocked about one gate delay (0.45 ns at ss) earlier, which the timing
-repair sees like any other skew.
+lane of the power grid and off the macros. Gated registers see ten cells from
+the pin (the two inverters of each of P, D1 and D2, then M, L, G and the
+register) and free registers nine, so they are clocked about one gate delay
+(0.45 ns at ss) earlier, which the timing repair sees like any other skew.
+
+The P, D1 and D2 stages each drive one trunk wire of up to about 1,100 um to the
+next level's copies, 250 to 300 fF with their inputs. A ``clkbuf_16``'s rising
+output slew grows by 1.44 ns for each pF at ss (Liberty), so such a stage reaches
+0.40 ns at about 250 fF. A ``clkinv_16``'s grows by 0.93 ns/pF: the buffer's output
+stage is the weaker. Each copy of these three levels is therefore a pair of a small
+inverter and a ``clkinv_16``, which drives 280 fF within 0.28 ns (rising) and
+0.30 ns (falling) in 0.54 to 0.61 ns, where a ``clkbuf_16`` gives 0.44 ns in 0.55 to
+0.65 ns. The pin buffers' pairs start with a ``clkinv_2``, since their inputs load
+the pin's net, which costs them about 0.2 ns more; the others start with a
+``clkinv_4``. The two inverters of a pair abut in
+one row, on the free span nearest the level's point, and are locked there before
+legalisation, so that the inner net stays a pin access. The M level and the
+last-level buffers drive at most about 200 fF and keep the ``clkbuf_16``.
 
 The insertion delay of ``clk_core`` may be at most 4.0 ns at the slow corner
 with the aging derate, to balance with the ISP and the disparity engine. On the
-routed layout of the plan (layout_28 in the runs), with parasitics extracted as
-sign-off extracts them, the slowest register (in the north-east of the east
-band) sees these stages:
+final layout of layout 47, with parasitics extracted as sign-off extracts them,
+the slowest register (in the north-east of the east band) sees these stages,
+each with its output net:
 
 ========================  ==========  ============  ==============  ==========
 Stage                     Wire (um)   Load (fF)     Input slew      Delay (ns)
 ========================  ==========  ============  ==============  ==========
-pin to the pin buffers    517         143           n/a             0.31
-P                         932         258           0.38            0.70
-D1                        1,022       287           0.41            0.74
-D2                        905         270           0.44            0.74
-M                         477         148           0.42            0.58
-L                         204         66            0.25            0.40
-G                         86          27            0.13            0.45
-**insertion**                                                       **3.92**
+pin to the pin buffers    529         132           n/a             0.29
+P (pair)                  1,012       298           0.36            0.80
+D1 (pair)                 988         252           0.32            0.62
+D2 (pair)                 947         237           0.27            0.54
+M                         652         192           0.26            0.55
+L                         189         82            0.31            0.46
+G                         102         29            0.15            0.47
+**insertion**                                                       **3.72**
 ========================  ==========  ============  ==============  ==========
 
-On the RTL with the change to frame acceptance the same plan placed the far
-registers a little further out: sign-off run 7 measured 2.05 to 4.08 ns, and
-sign-off run 8, with the ECO and hold repair of the run record "ECO reach and hold
-repair", 2.05 to 4.09 ns.
-
-A ``clkbuf_16`` stage costs about 0.2 ns of its own and 1.6 ns for each pF
-that it drives, and routed trunks carry 0.25 to 0.28 fF/um with their copies'
-inputs. The 3.5 mm from the pin to the far sinks thus cost about 1.4 ns of
-wire load whatever the number of levels, and each level adds its own 0.2 to
-0.3 ns. Seven levels fit 4.0 ns, with little margin, only when each trunk stage
-drives close to 900 um, and such a stage's slew (0.40 to 0.47 ns) is over the
-0.40 ns limit. The first plan, chains equal in buffer count from a root in the
-mid-height channel with join and middle levels in 32 tiles, had twelve levels
-and measured 4.05 to 5.43 ns. With the pin on the south edge, this outline and
-the kit's strongest clock buffer, the two limits cannot both be met by a tree
-of this kind, and the slew misses stay listed with their figures.
+Over the whole tree the final layout reads 2.215 to 3.719 ns at ss, and the worst
+clock-path slew is 0.361 ns, at the input of a port register's leaf that the ECO
+put on an M-level net.
 
 Third plan: the last level at the trunk's end
 ---------------------------------------------
@@ -1284,11 +1285,12 @@ single west one) and the D1 nets 2 to 12 D2 copies, at the end of up to 750 um
 of trunk. Shorter trunk stages need a fourth trunk level on the far branches,
 which by the stage model of the review (item U1 in the design review) brings
 the insertion back to about 3.95 ns. The third plan thus misses the slew limit
-where it meets the cap, as the second did, and it was not taken to detailed
+where it meets the cap, as the second did with ``clkbuf_16`` stages, and it was not taken to detailed
 routing (run record "Third clock-tree plan").
 
 Trunk nets are every net from the pin to the last buffer level, that is every
-clock net that drives a clock buffer. They take double width and double spacing
+clock net that drives a clock buffer or inverter, the short inner net of each
+pair among them. They take double width and double spacing
 and keep to met4 and met5. The nets that the last level drives (to gates,
 registers and SRAM clock pins) are leaf nets on normal rules. The trunk report
 lists every trunk net of ``clk_core`` and ``HCLK``, and every segment of it with
@@ -1340,9 +1342,12 @@ each of its detailed routes (the ECO's own, the timing repair's and the antenna
 repair's) a held net whose pins and cells have not moved and whose wire has grown by
 more than 3% and 10 um gets its copies back. The route then runs again with those
 nets routed first, so that the nets routed into their place give way, for up to four
-rounds. In layout 46 the five level nets end at 940 to 1,104 um (run record
-"Deferred results and the acceptance cycle"). Nets whose pins the ECO changes, the
-M-level nets that take new leaves, are routed again whole and are not held.
+rounds. In layout 47, 14 of the 563 held nets are still longer than that bound after
+the ECO, by 685 um in all, the longest ``clock_east_9_3_net`` (891 um against 789 um).
+Nets whose pins the ECO changes, the M-level nets that take new leaves, are routed
+again whole and are not held. A net takes a new leaf only while its slew, estimated
+from its worst load pin on the routed wires and 1.5 ns/pF for each new leaf's branch
+(0.25 fF/um) and input, stays within 0.37 ns at ss.
 
 The three touched nets fail for another cause as well: the ECO's delay cells have
 0.213 um2 of gate at their input, so a met4 branch of about 53 um to one of them
@@ -1352,13 +1357,11 @@ with a trunk mend after the last route (``flow/trunks.tcl``): each failing trunk
 gets those diodes and is routed again first, on two router seeds, then the nets left
 together, and a try is kept only if fewer nets fail on a clean route, the insertion
 at ss, the worst hold and the worst setup, extracted again, stay within 3, 2 and 5 ps
-of the figures from before the mend, and no slack is negative. On layout 46 it keeps
-no try and leaves 5 of 485 nets below met4: four M-level nets to which the ECO gave
-port registers' delay-cell leaves, and clock_east_7_net, a level net from the east
-root point with a piece of 12.9 um on met1 to met3. Routed again together, all but
-one or two pass, but the worst hold by the mend's own extraction then falls from
-0.016 ns to 0.001 ns on one seed and below zero on the other (run record "Deferred
-results and the acceptance cycle"). Mending all failing nets in
+of the figures from before the mend, and no slack is negative. On layout 47 it keeps
+no try and leaves 5 of 614 nets below met4, all of them M-level nets to which the ECO
+gave port registers' delay-cell leaves. Routed again together, three or four still
+fail, and the worst hold by the mend's own extraction falls from 0.013 ns to -0.006
+and -0.009 ns on the two seeds. Mending all failing nets in
 rounds without that check moved trunk nets on the way to the latest registers and
 raised the insertion by 0.08 ns (layout 40, run record "Trunk mend").
 
