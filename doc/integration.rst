@@ -37,13 +37,13 @@ assumed to be driven by a ``sky130_fd_sc_hd__buf_4`` (the two clocks by a
 Every ``isp_*`` input goes straight into a register and every ``rect_*``
 output comes straight from one, but the placer keeps these registers near the
 logic that they feed or that feeds them, not at the pins. In the layout of
-sign-off run 14 (layout 46) the pixel input registers stand 320 to 370 um from the
+sign-off run 15 (layout 47) the pixel input registers stand 320 to 370 um from the
 west edge, the frame and line sync registers 1.36 to 1.42 mm from it, and the
 output registers 1.17 to 1.95 mm from the east edge, so the wire inside the block
 takes part of each cycle. The port timing below gives what is left of each budget.
 
-The figures in these notes are those of sign-off run 14 (commit bc1a583, layout
-46).
+The figures in these notes are those of sign-off run 15 (commit 7eca0c5, layout
+47).
 
 Port timing of the layout
 =========================

@@ -1203,9 +1203,9 @@ last-level buffers drive at most about 200 fF and keep the ``clkbuf_16``.
 
 The insertion delay of ``clk_core`` may be at most 4.0 ns at the slow corner
 with the aging derate, to balance with the ISP and the disparity engine. On the
-final layout of layout 47, with parasitics extracted as sign-off extracts them,
-the slowest register (in the north-east of the east band) sees these stages,
-each with its output net:
+final layout of layout 47 (sign-off run 15), with parasitics extracted as
+sign-off extracts them, the slowest register (in the north-east of the east band)
+sees these stages, each with its output net:
 
 ========================  ==========  ============  ==============  ==========
 Stage                     Wire (um)   Load (fF)     Input slew      Delay (ns)

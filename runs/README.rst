@@ -424,3 +424,23 @@ corner (hold) unless the row says otherwise.
      - 0 (KLayout), LVS clean
      - 7.595 mm2 die, 1.483 mm2 cells
      - ``signoff_14.rst``, ``signoff.csv`` (written by ``signoff run --record``); SIGNOFF PASS, own layout reports fail
+   * - layout_47
+     - 041d839 (the netlist of 4773b7f; inverter pairs on the pin buffers and the two upper trunk levels, the ECO's slew bound on new leaves)
+     - final, own reports; one trial from layout 46's placement
+     - +0.104 sign-off; +0.099 own report
+     - 0
+     - +0.0188 sign-off; +0.021 own report at ff
+     - 0 router
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.480 mm2 cells
+     - ``layout.csv``, ``layout_inverter_pairs.rst``; 0 tree pins over 0.40 ns (worst 0.361), insertion 2.215 to 3.719 ns, 5 of 614 trunk nets below met4; judged whole by sign-off run 15
+   * - signoff_15
+     - 7eca0c5 (layout_47: inverter pairs on the trunk stages)
+     - whole ``make signoff``
+     - +0.104; +0.099 own report on the same extraction
+     - 0
+     - +0.0188; +0.021 own report at ff
+     - 0 router
+     - 0 (KLayout), LVS clean
+     - 7.595 mm2 die, 1.480 mm2 cells
+     - ``signoff_15.rst``, ``signoff.csv`` (written by ``signoff run --record``); SIGNOFF PASS, own layout reports fail on the trunk target only

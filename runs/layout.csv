@@ -42,3 +42,4 @@ layout_43,95388,"as 42 with scan chains that end on a register outside clock gat
 layout_44,95388,"as 43 with the hold ECO stage after the antenna stage (commit 78afbdd)",+0.093 (sign-off; own report +0.091),0.00,+0.0115 (sign-off; own report +0.010 at ff),0,0,62.5,0.37,2.00 to 3.99,92,0
 layout_45,96131,"the netlist of commit 4773b7f placed afresh, flow of layout 44 (commit 7450aca)",+0.128 (sign-off; own report +0.125),0.00,+0.0050 (sign-off; own report +0.010 at ff),0,0,62.7,0.35,2.09 to 3.97,77,0
 layout_46,96131,"the netlist of commit 4773b7f, layout 45's route, ECO holding the clock trees' routed wires (commit 8443619)",+0.175 (sign-off; own report +0.159),0.00,+0.0090 (sign-off; own report +0.011 at ff),0,0,62.7,0.33,2.06 to 3.92,50,0
+layout_47,96131,"the netlist of commit 4773b7f, layout 46's placement, inverter pairs on the pin buffers and the two upper trunk levels (commit 041d839)",+0.104 (sign-off; own report +0.099),0.00,+0.0188 (sign-off; own report +0.021 at ff),0,0,62.6,0.22,2.22 to 3.72,0,0
