@@ -125,6 +125,9 @@ Open and unchecked
   ECO gave port registers' delay-cell leaves.
 * The run was made in the work build, not in a clean clone; the layout stages that it
   judged were built from the commit's files, and layout 46 came out of a build from
-  synthesis on this machine with the same figures as in run 14.
+  synthesis on this machine with the same figures as in run 14. A local CI run
+  (``.ci/run`` with an empty HOME) on a clean clone of commit 2db335f, which has the
+  same build inputs, passed its 11 steps, and its routed DEF is byte for byte that of
+  this run's build; the stages after routing were not rebuilt in a clean clone.
 * The static drop feeds the straps' ends with ideal supplies, and the SRAMs draw the
   stated 6 mW, so power and drop are estimates, as the command notes.
